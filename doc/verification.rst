@@ -231,6 +231,76 @@ unit               change                    why the ports never show it
                                              data follows a read of its row.
 =================  ========================  ==================================
 
+Four-state reset check
+----------------------
+
+``tb/reset_x.sh`` runs two small benches under Icarus Verilog 13, where every
+flop and every memory word starts unknown. ``reset_x_tb`` drives ``sfp_top``
+with the lanes as RTL and the macro models, and ``reset_x_lane_tb`` drives
+``sfp_lane`` alone. Every input is driven to a known value with ``scan_en``
+low, ``clk`` runs at 943 ps and ``pclk`` at 10 ns, and each reset is held for
+exactly its minimum length of 48 ``clk`` cycles (45.264 ns). From the first
+falling edge of ``clk`` after the last reset ends, the outputs are sampled on
+every falling edge. A control output that is not 0 or 1 ends the run with
+``RESET-X FAIL``, the port and the time.
+
+=====  ==============================================  ==========================
+level  control outputs, every cycle                    data, under its valid
+=====  ==============================================  ==========================
+top    ``s_axis_vox_tready``, ``m_axis_tile_tvalid``,  ``m_axis_tile_tdata``,
+       ``m_axis_tile_tlast``, ``m_axis_tile_tuser``,   ``pt_out_data``,
+       ``apb_pready``, ``apb_pslverr``, ``irq``,       ``apb_prdata`` in the read
+       ``pt_out_valid``
+lane   ``tok_ready``, ``drn_valid``, ``drn_spare``     ``drn_data``, which must
+                                                       also be zero
+=====  ==============================================  ==========================
+
+``scan_out`` is tied off in the RTL and is left to the scan shift simulation.
+
+After 400 cycles the top bench reads ``ID`` and sends one voxel beat, then
+checks 200 more cycles. The read must return 0x5350_0100 with ``pslverr``
+low. After 300 cycles the lane bench sends one accumulate token with a zero
+factor and one end-of-tile token. All 256 drain beats must be zero, because
+the clear after reset wrote every row. This is where an uncleared row of the
+lane memories would show. Results against the present RTL:
+
+=========  =========================================  ==============
+run        resets low (ns)                            cycles checked
+=========  =========================================  ==============
+top        both from 0 to 45.264                      630
+top        ``presetn`` from 22.632 to 67.896,         627
+           ``rst_n`` from 0
+top        ``rst_n`` from 22.632 to 67.896,           627
+           ``presetn`` from 0
+lane       ``rst_n`` from 0 to 45.264                 773
+=========  =========================================  ==============
+
+Notes on the check:
+
+* The script fails on a missing tool, a compiler line other than the Icarus
+  note that an ``always_comb`` becomes sensitive to a whole vector, a run
+  that prints no result line, and a run longer than 10 minutes.
+* ``--swap rtl/FILE.sv=COPY`` compiles a copy in place of one source, to run
+  the check on a bad input. With the reset of ``hold`` removed from
+  ``tok_in``, the lane run ends with ``RESET-X FAIL sfp_lane tok_ready unknown
+  at 107.031 ns, cycle 65 after reset``, in the cycle the clear ends. With the
+  reset of ``lanes_cleared`` removed from ``vox_load``, the first top run
+  ends with ``RESET-X FAIL sfp_top s_axis_vox_tready unknown at 48.565 ns,
+  cycle 3 after reset``.
+* RTL simulation is optimistic about unknowns. An ``if`` on an unknown
+  condition takes its ``else`` branch, so a flop without reset behind such a
+  condition shows at the ports as a wrong value, not as an unknown. The
+  ``tok_in`` copy above is an example at the top. The loader's
+  ``if (&lane_ready)`` keeps ``s_axis_vox_tready`` low rather than unknown,
+  and those runs fail only because the voxel beat is never taken.
+* Icarus 13 aborts on a field select of an element of an unpacked array of
+  structures, so ``col_engine`` reads its slot whole before it takes ``amp``.
+  Yosys proved the module equal to its earlier form (``equiv_simple`` and
+  ``equiv_induct``, with the clock-gate latches made synchronous in both),
+  and the testbench passes all ten runs with it.
+* Icarus 13 also reports a concatenation of nets as unknown when every bit
+  is known, so the benches give ``$isunknown`` single signals.
+
 Review findings
 ---------------
 
@@ -279,9 +349,11 @@ Not covered
   assume that consecutive columns of one engine start on the same row.
 * ``PASS_COUNT`` wrapping at 256, kinds 2 and 3 of the token, scan shift and
   the clock gates' test enable.
-* Four-state behaviour. Verilator starts every flop at zero, so the random
-  start states of these runs are built from traffic. The netlist simulations
-  with random and all-ones starts are run by sign-off.
+* Four-state behaviour in this testbench. Verilator starts every flop at
+  zero, so the random start states of these runs are built from traffic.
+  Power-up from unknown is covered only by the four-state reset check above
+  and by the netlist simulations with random and all-ones starts that
+  sign-off runs.
 * The figure is counted from the first ``CMD`` write, not from the first
   token, because the bench cannot see tokens. The difference is the latency
   from a command to its first token.

@@ -386,6 +386,7 @@ module col_engine
   logic [4:0]          p0_col;
   logic signed [15:0]  p0_value;
   logic [8:0]          p0_weight;
+  slot_t               p0_desc;
 
   logic                p1_token;
   logic                p1_end;
@@ -454,6 +455,10 @@ module col_engine
   end
 
   // STAGE 1: VALUE X WEIGHT
+  // The slot is read whole and its field taken after, because Icarus aborts
+  // on a field select of an indexed array element.
+  assign p0_desc = slot[p0_slot];
+
   clk_gate u_p1_gate (
     .clk     (clk),
     .en      ((advance & (p0_token | p0_end)) | rst),
@@ -470,7 +475,7 @@ module col_engine
     end else begin
       p1_product <= p0_value * $signed({1'b0, p0_weight[7:0]});
     end
-    p1_amp <= slot[p0_slot].amp;
+    p1_amp <= p0_desc.amp;
   end
 
   // STAGE 2: PARTIAL PRODUCTS WITH AMP
