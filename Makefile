@@ -31,28 +31,40 @@ hard_sfp_top = sfp_lane
 design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)) 2>/dev/null)
 
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
-  synth-top floorplan-top place-top checks ci FORCE
+  synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
+  final-top reset-x trial-saturate
 all: place-lane place-top
 
 # STAGE KEYS
 # A key changes only with the content of the stage's own inputs, and each
-# stage also waits for the one before it.
+# stage also waits for the one before it. The top's synthesis reads the lane
+# as a black box, so the lane's views count from its floorplan on.
 synth_inputs = designs/$(1).json $(call design_files,$(1)) \
   flow/common.mk@SYNTHESIS flow/$(1)/config.mk@DESIGN \
   flow/common/clk_gate_icg.v flow/common/design_files.py '$(DONT_USE)'
 floorplan_inputs = flow/common.mk@CORNERS flow/common.mk@FLOORPLAN flow/$(1)/config.mk@FLOORPLAN \
-  flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+  flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/func.sdc
 place_inputs = flow/common.mk@PLACEMENT flow/$(1)/config.mk@PLACEMENT \
   flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/vt_share.tcl \
   flow/common/supply_connect.tcl
+cts_inputs = flow/common.mk@CLOCK\ TREE flow/$(1)/config.mk@CLOCK\ TREE \
+  flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/$(1)/func.sdc
+route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING
+final_inputs = flow/common.mk@LAYOUT flow/$(1)/config.mk@LAYOUT
 
 define level_rules
-build/$(1)/synth.key: FORCE $(3)
-	@flow/common/stage_key.sh $$@ $(call synth_inputs,$(1)) $(2)
-build/$(1)/floorplan.key: FORCE
-	@flow/common/stage_key.sh $$@ $(call floorplan_inputs,$(1))
+build/$(1)/synth.key: FORCE | $(3)
+	@flow/common/stage_key.sh $$@ $(call synth_inputs,$(1))
+build/$(1)/floorplan.key: FORCE | $(3)
+	@flow/common/stage_key.sh $$@ $(call floorplan_inputs,$(1)) $(2)
 build/$(1)/place.key: FORCE
 	@flow/common/stage_key.sh $$@ $(call place_inputs,$(1))
+build/$(1)/cts.key: FORCE
+	@flow/common/stage_key.sh $$@ $(call cts_inputs,$(1))
+build/$(1)/route.key: FORCE
+	@flow/common/stage_key.sh $$@ $(call route_inputs,$(1))
+build/$(1)/final.key: FORCE
+	@flow/common/stage_key.sh $$@ $(call final_inputs,$(1))
 
 build/$(1)/synth.done: build/$(1)/synth.key
 	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
@@ -66,6 +78,18 @@ build/$(1)/floorplan.done: build/$(1)/floorplan.key build/$(1)/synth.done
 
 build/$(1)/place.done: build/$(1)/place.key build/$(1)/floorplan.done
 	$(call orfs,$(1)) do-place
+	touch $$@
+
+build/$(1)/cts.done: build/$(1)/cts.key build/$(1)/place.done
+	$(call orfs,$(1)) do-cts
+	touch $$@
+
+build/$(1)/route.done: build/$(1)/route.key build/$(1)/cts.done
+	$(call orfs,$(1)) do-route
+	touch $$@
+
+build/$(1)/final.done: build/$(1)/final.key build/$(1)/route.done
+	$(call orfs,$(1)) do-finish do-gds
 	touch $$@
 
 build/$(1)/checks.done: build/$(1)/place.done flow/common/flow_checks.tcl \
@@ -87,18 +111,26 @@ place-lane: build/sfp_lane/checks.done
 synth-top: build/sfp_top/synth.done
 floorplan-top: build/sfp_top/floorplan.done
 place-top: build/sfp_top/checks.done
+cts-lane: build/sfp_lane/cts.done
+route-lane: build/sfp_lane/route.done
+final-lane: build/sfp_lane/final.done
+cts-top: build/sfp_top/cts.done
+route-top: build/sfp_top/route.done
+final-top: build/sfp_top/final.done
 
 # LANE VIEWS FOR THE TOP
-# A first cut from the placed lane, one session a corner, marked as an
-# estimate in every document that uses it.
+# One session a corner. The hand-off views come from the routed lane; CI
+# builds the top against views of the placed lane, which are estimates.
+LANE_VIEW_STAGE ?= 6_final
+lane_view_done = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),checks.done,final.done)
 abstract-lane: build/sfp_lane/abstract.done
-build/sfp_lane/abstract.done: build/sfp_lane/place.done flow/common/abstract.tcl
-	$(call orfs,sfp_lane) run CORNERS=slow \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,sfp_lane) run CORNERS=fast \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
-	$(call orfs,sfp_lane) run CORNERS=typical \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical
+build/sfp_lane/abstract.key: FORCE
+	@flow/common/stage_key.sh $@ flow/common/abstract.tcl 'stage $(LANE_VIEW_STAGE)'
+build/sfp_lane/abstract.done: build/sfp_lane/abstract.key build/sfp_lane/$(lane_view_done)
+	for corner in slow fast typical; do \
+	  $(call orfs,sfp_lane) run CORNERS=$$corner ABSTRACT_STAGE=$(LANE_VIEW_STAGE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
 	touch $@
 
 FORCE:
@@ -108,11 +140,50 @@ targets-%: build/%/checks.done flow/check_targets.tcl
 	$(call orfs,$*) run CHECK_STAGE=3_place \
 	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets
 
+# FOUR-STATE RESET CHECK
+reset-x:
+	tb/reset_x.sh
+
 # SUM-REGISTER MARGIN
 # Every path into the lane's sum registers must keep 200 ps of setup slack for
 # the saturating-sum change. Not in CI while the margin is open.
 sum-paths-lane: build/sfp_lane/checks.done flow/common/sum_paths.tcl
 	$(call orfs,sfp_lane) run SUM_STAGE=3_place SUM_MARGIN_PS=200 \
+	  SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths
+
+# SATURATING-SUM TRIAL
+# The lane through placement on a patched copy of the RTL, with the lane's own
+# flow settings, then its sum-register margin. The margin step fails while
+# any sum-register path keeps less than 200 ps.
+trial = $(CURDIR)/build/trial_saturate
+trial_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sfp_lane/config.mk \
+  DESIGN_JSON=$(trial)/sfp_lane.json \
+  WORK_HOME=$(trial)/flow \
+  RESULTS_DIR=$(trial)/flow/results \
+  LOG_DIR=$(trial)/flow/logs \
+  REPORTS_DIR=$(trial)/flow/reports \
+  OBJECTS_DIR=$(trial)/flow/objects \
+  NUM_CORES=$(NUM_CORES) \
+  'DONT_USE_CELLS=$(DONT_USE)'
+
+trial-saturate: eco/saturate.patch designs/sfp_lane.json
+	rm -rf $(trial)/rtl $(trial)/flow
+	mkdir -p $(trial)
+	cp -r rtl $(trial)/rtl
+	patch -p1 -d $(trial) < eco/saturate.patch
+	sed 's|"rtl/|"build/trial_saturate/rtl/|' designs/sfp_lane.json > $(trial)/sfp_lane.json
+	$(trial_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	cd $(trial)/flow && openroad -no_splash -exit $(CURDIR)/flow/common/report_synth.tcl \
+	  2>&1 | tee logs/synth_report.log
+	$(trial_orfs) do-floorplan
+	$(trial_orfs) do-place
+	for mode in func shift; do \
+	  $(trial_orfs) run CHECK_STAGE=3_place CHECK_MODE=$$mode \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=checks_$$mode || exit 1; \
+	done
+	$(trial_orfs) run SUM_STAGE=3_place SUM_MARGIN_PS=200 \
 	  SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths
 
@@ -128,5 +199,5 @@ early-top: build/sfp_top/synth.done
 ci:
 	signoff run signoff/sfp_lane.toml --only lock,design,bench,mutants
 	signoff run signoff/sfp_top.toml --only lock,design,bench,mutants
-	$(MAKE) place-lane targets-sfp_lane early-lane
-	$(MAKE) early-top
+	$(MAKE) reset-x place-lane targets-sfp_lane early-lane
+	$(MAKE) early-top LANE_VIEW_STAGE=3_place

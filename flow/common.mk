@@ -37,7 +37,13 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export SKIP_REPORT_METRICS = 0
 
 # CLOCK TREE
+# Timing repair after the tree runs in the POST_CTS hook, with the SDC read
+# again once the tree is built, so that port budgets follow the tree.
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 
 # VIEWS

@@ -20,6 +20,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
+# CLOCK TREE
+export FLOW_SDC = $(LEVEL_DIR)/func.sdc
+export MEMORY_CLOCK_PINS = fakeregfile_64x64/rclk fakeregfile_64x64/wclk
+# Flow-only: the sum registers close with this much more setup slack (R8).
+export SUM_REGISTERS = u_acc_rmw.row_sum*
+export SUM_MARGIN_PS = 200
+
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M4

@@ -35,5 +35,11 @@ export PLACE_DENSITY = 0.40
 # and need up to 45 um sideways and 170 um down to reach a legal row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
 
+# CLOCK TREE
+# The lanes stay on the tree as macros, which it clocks early by the lane's
+# own insertion delay from its timing views.
+export FLOW_SDC = $(LEVEL_DIR)/func.sdc
+export MEMORY_CLOCK_PINS = fakeram_256x64/clk
+
 # CHECKS
 export ASYNC_INPUTS = rst_n presetn

@@ -19,9 +19,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
 # scan_en is held low in functional mode. The flow sets SCAN_EN_FREE so that
-# the shift paths (flop to flop through SI) get hold repair as well.
-if {!([info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE))} {
+# the shift paths (flop to flop through SI) get hold repair as well. Once the
+# tree is built, scan_en itself is a false path there: the clock gates' early
+# clock pins would make its functional-mode setup checks fail, while sign-off
+# holds it low in this mode and times it at the shift clock in shift mode.
+# Timing views set SCAN_EN_TIMED to keep its arcs.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+set scan_en_timed [expr {[info exists ::env(SCAN_EN_TIMED)] && $::env(SCAN_EN_TIMED)}]
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {!$scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$tree_built && !$scan_en_timed} {
+  set_false_path -from [get_ports scan_en]
 }
 
 # BOUNDARY
