@@ -32,7 +32,8 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
-  final-top reset-x trial-saturate
+  final-top reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
+  signoff sum-paths-lane-final power-sources
 all: place-lane place-top
 
 # STAGE KEYS
@@ -140,6 +141,16 @@ targets-%: build/%/checks.done flow/check_targets.tcl
 	$(call orfs,$*) run CHECK_STAGE=3_place \
 	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets
 
+final-targets-%: build/%/final.done flow/check_targets.tcl
+	$(call orfs,$*) run CHECK_STAGE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets_final
+
+# TOP POWER SOURCES
+# Prints the feed points that signoff/sfp_top.toml lists under [power].
+power-sources: build/sfp_top/floorplan.done flow/common/power_sources.tcl
+	@$(call orfs,sfp_top) run RUN_SCRIPT=$(CURDIR)/flow/common/power_sources.tcl \
+	  RUN_LOG_NAME_STEM=power_sources | sed -n '/^sources/,/^\]/p'
+
 # FOUR-STATE RESET CHECK
 reset-x:
 	tb/reset_x.sh
@@ -151,6 +162,11 @@ sum-paths-lane: build/sfp_lane/checks.done flow/common/sum_paths.tcl
 	$(call orfs,sfp_lane) run SUM_STAGE=3_place SUM_MARGIN_PS=200 \
 	  SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths
+
+sum-paths-lane-final: build/sfp_lane/final.done flow/common/sum_paths.tcl
+	$(call orfs,sfp_lane) run SUM_STAGE=6_final SUM_MARGIN_PS=200 \
+	  SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths_final
 
 # SATURATING-SUM TRIAL
 # The lane through placement on a patched copy of the RTL, with the lane's own
@@ -192,6 +208,75 @@ early-lane: build/sfp_lane/checks.done
 	signoff run signoff/sfp_lane.toml --early build/sfp_lane/results/3_place.odb
 early-top: build/sfp_top/synth.done
 	signoff run signoff/sfp_top.toml --early build/sfp_top/results/1_2_yosys.v
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, as their sign-off runs write
+# them, in one sta session a mode and corner. The Liberty lists and the reset
+# inputs that may stand without an input delay come from the top's flow
+# configuration.
+FLAT_LANE ?= build/signoff/sfp_lane
+FLAT_TOP ?= build/signoff/sfp_top
+FLAT_THREADS ?= 2
+flat_sessions = func_SS shift_SS func_FF shift_FF
+flat_query = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk print-$(1) | sed 's/^$(1): //'
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_lib_list = $(if $(filter SS,$(call flat_corner,$(1))),WC,BC)_NLDM_LIB_FILES
+
+flat-timing: $(flat_sessions:%=build/flat_timing/%/exit)
+	@{ printf 'mode\tcorner\tsetup WNS (ps)\tsetup TNS (ps)\thold WNS (ps)\thold TNS (ps)\tunannotated\tunconstrained\tresult\tnotes\n'; \
+	  for session in $(flat_sessions); do \
+	    head -n 1 build/flat_timing/$$session/result.txt 2>/dev/null || \
+	      printf '%s\t%s\t-\t-\t-\t-\t-\t-\tFAIL\tno result\n' $${session%_*} $${session#*_}; \
+	  done; } > build/flat_timing/summary.tsv
+	@column -t -s "$$(printf '\t')" build/flat_timing/summary.tsv
+	@! grep -qvx 0 $^
+
+# A session's exit status is kept so that every session runs and the summary
+# shows them all.
+build/flat_timing/%/exit: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	libs=$$($(call flat_query,$(call flat_lib_list,$*))) && \
+	async=$$($(call flat_query,ASYNC_INPUTS)) && \
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$$libs" \
+	FLAT_MEMORIES="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
+	FLAT_LANE_DIR=$(FLAT_LANE) FLAT_TOP_DIR=$(FLAT_TOP) FLAT_SDC=flow/sfp_top/$(call flat_mode,$*).sdc \
+	FLAT_ASYNC_INPUTS="$$async" FLAT_REPORTS=$(@D) \
+	sta -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(@D)/sta.log 2>&1; \
+	echo $$? > $@
+
+# SCAN SHIFT
+# Each level's chains are traced and shifted on its netlist. The top links the
+# lane's netlist for its four lanes.
+SCAN_LANE_NETLIST ?= build/sfp_lane/results/6_final.v
+SCAN_TOP_NETLIST ?= build/sfp_top/results/6_final.v
+build/sfp_lane/results/6_final.v: build/sfp_lane/final.done
+build/sfp_top/results/6_final.v: build/sfp_top/final.done
+
+scan-shift: scan-shift-lane scan-shift-top
+scan-shift-lane: $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
+	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift/sfp_lane sfp_lane $(SCAN_LANE_NETLIST)
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
+	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift/sfp_top sfp_top $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each level,
+# then the project's own checks. Every step runs, and the target fails if
+# any of them failed.
+signoff:
+	$(MAKE) final-lane
+	$(MAKE) abstract-lane LANE_VIEW_STAGE=6_final
+	$(MAKE) final-top
+	status=0; \
+	signoff run signoff/sfp_lane.toml || status=1; \
+	signoff run signoff/sfp_top.toml || status=1; \
+	for check in reset-x scan-shift flat-timing final-targets-sfp_lane final-targets-sfp_top \
+	    sum-paths-lane-final; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Sources and bench of both levels, the lane through placement with the

@@ -27,8 +27,20 @@ target                     result
                            the flow checks in both modes
 ``make abstract-lane``     ``sfp_lane.lef``, ``sfp_lane_slow.lib``,
                            ``sfp_lane_fast.lib``
+``make cts-lane``          ``4_cts``: clock tree and timing repair
+``make route-lane``        ``5_1_grt`` and ``5_route``: global and detailed
+                           route, with repair at global route
+``make final-lane``        ``6_final.odb``, ``6_final.v``, ``6_final.gds``
+``make abstract-lane``     ``sfp_lane.lef`` and one Liberty view a corner,
+                           from the routed lane (``LANE_VIEW_STAGE=3_place``
+                           takes the placed lane)
 ``make place-top``         the same stages for the top, after the lane views
-``make targets-LEVEL``     the floorplan and scan targets below
+``make final-top``         the top to GDS
+``make targets-LEVEL``     the floorplan and scan targets below, on the placed
+                           database (``final-targets-LEVEL`` on the final
+                           one)
+``make signoff``           both levels to GDS, the sign-off command on each,
+                           then the project's own checks
 ``make ci``                the checks run on every landing
 =========================  ==================================================
 
@@ -111,8 +123,10 @@ since the outline was set, and the netlist of the last run (46,550 cells,
 5,553 um2, 3,880 flops) starts at 51.2%. The outline is derived again and
 fixed at RTL freeze.
 
-* The four memories stand in one column flush with the east and north core
-  edges, R0, so their pins face west. Memory 0 (columns 0 and 1) is the
+* The four memories stand in one column against the east and north core
+  edges, R0, so their pins face west. Each memory's bottom edge lies on a
+  multiple of 48 nm, the M4 pitch, because its pins stand two M4 tracks apart
+  and only then lie on tracks. This leaves gaps of up to 47 nm in the column. Memory 0 (columns 0 and 1) is the
   northmost. The column is 112 um tall and leaves 51 um of logic rows below
   it, in front of the drain pins.
 * Rows keep 2 um from every memory. The 2 um strip in front of the pins
@@ -145,6 +159,9 @@ bank pair                       2 x 16.72 + 11.0 = 44.44 um
 bank row                        4 x 44.44 + 3 x 4.32 = 190.7 um, from x = 45
 ==============================  ==========================================
 
+* The lanes' west edges lie on multiples of 48 nm, so that the lanes' M5
+  pins stand on the top's M5 tracks, and the banks' bottom edges on the first
+  multiple of 48 nm above the core edge, for the same reason on M4.
 * The banks stand on the south core edge in four mirrored pairs: bank k is
   MY with its pins east and bank k+4 is R0 with its pins west, across an
   11 um channel. Each bank has 139 signal pins on M4 along its 42 um edge, so
@@ -179,3 +196,34 @@ Timing at placement
 Timing is read at placement at the slow corner with ideal clocks, the 28 ps
 setup uncertainty and the 5% and 10% derates of the SDC. Runs and their
 figures are kept in the run table (``runs/runs.csv``).
+
+Clock trees
+-----------
+
+Both levels build their trees with the flow's tree builder from LVT
+buffers (``BUFx4``, ``BUFx8``, ``BUFx12``), with clock wires estimated on
+M5, since the tree routes on M4 and up.
+
+* Memory clock pins leave the clock net before the tree is built, because
+  the builder would put them on a macro tree of their own, clocked well ahead
+  of the registers around them. After the tree, each memory gets a ``BUFx4``
+  of its own beside its clock pins, fed from the leaf net of the nearest
+  register that shared its clock net.
+* The lanes stay on the top's tree as macros. The builder reads each lane's
+  insertion delay from its timing view and clocks the lane pin that much
+  earlier.
+* Timing repair runs after the tree with the SDC read again, so that the
+  port budgets follow the tree (the SDC takes the mean clock arrival at the
+  port registers as the reference of each port delay).
+* In the lane the flow adds 200 ps of setup uncertainty at the sum
+  registers' clock pins, so that repair keeps the margin that the
+  saturating-sum change needs (R8). Sign-off reads the plain SDC.
+* In the flow ``scan_en`` is timed and free until the tree is built, so that
+  the shift paths through ``SI`` get hold repair. After the tree it is a
+  false path in the flow. The clock gates' early clock pins would otherwise
+  fail its functional-mode setup checks, which sign-off does not make,
+  because it holds ``scan_en`` low in functional mode and times it at 10 ns
+  in shift mode.
+* The lane's timing views are written one corner a session from the routed
+  lane with extracted parasitics, without a driving cell and with
+  ``scan_en`` timed, so that its arcs exist.

@@ -255,7 +255,8 @@ lane   ``tok_ready``, ``drn_valid``, ``drn_spare``     ``drn_data``, which must
                                                        also be zero
 =====  ==============================================  ==========================
 
-``scan_out`` is tied off in the RTL and is left to the scan shift simulation.
+``scan_out`` is tied off in the RTL and is left to the scan shift simulation
+on the netlist.
 
 After 400 cycles the top bench reads ``ID`` and sends one voxel beat, then
 checks 200 more cycles. The read must return 0x5350_0100 with ``pslverr``
@@ -300,6 +301,57 @@ Notes on the check:
   and the testbench passes all ten runs with it.
 * Icarus 13 also reports a concatenation of nets as unknown when every bit
   is known, so the benches give ``$isunknown`` single signals.
+
+Scan shift simulation
+---------------------
+
+``flow/common/scan_shift.py`` checks every scan chain of a level on its
+netlist (``make scan-shift``, on the final netlists of both levels). It
+traces each chain from ``scan_in[k]`` through ``SI`` and ``QN`` to
+``scan_out[k]``, into and out of the lane instances at the top, and counts its
+length and inversions. Every scan flop must lie on exactly one chain. A
+testbench (``tb/scan_shift_tb.sv``) then runs the netlist under Icarus with
+``scan_en``, ``rst_n`` and ``presetn`` held high and both clocks at 10 ns. A
+pseudo-random sequence 256 bits longer than the longest chain goes into every
+chain at once, and each ``scan_out`` must give it back after exactly the
+traced length, inverted where the traced inversion count is odd.
+
+The logic cells are the kit's Verilog models, read at run time. The scan
+flop and the clock gate are modelled in the script, because the kit's models
+use timing-check nets, and the flop output moves 10 ps after the edge so
+that the zero-delay clock tree does not race it. The check therefore covers
+connectivity, clocking and the clock gates' test enable in shift, not shift
+timing.
+
+====================  =====  ======  =======
+chains                clock  length  inverts
+====================  =====  ======  =======
+lane 0 to 3           clk    970     no
+top 0 to 15 (lanes)   clk    970     no
+top 16 to 22          clk    1,774   no
+top 23                pclk   373     yes
+====================  =====  ======  =======
+
+These lengths come from netlists written from both levels' placed
+databases. The check was seen to fail on two swapped ``SI`` connections, a
+cut chain, one flop's and one clock gate's ``SE`` tied low, and a wrong
+length.
+
+Flat timing
+-----------
+
+``flow/common/flat_timing.tcl`` times both levels flat in OpenSTA
+(``make flat-timing``), one session for each of the modes ``func`` and
+``shift`` at SS and FF. It reads the final netlists of both levels as their
+sign-off runs write them, links ``sfp_top`` with the lane module from the
+lane netlist, reads the top's SPEF and the lane's SPEF once per lane instance
+(``-path``), and sources the top's SDC of the mode. The lane memories get the
+same 10% derate as in the lane's own SDC. A session fails on any error or
+missing file, on negative setup or hold slack, on any loaded net without
+parasitics, and on an unconstrained endpoint that is not a reset
+synchronizer's first stage. The reports list the worst paths into, out of and
+inside each lane. The run record in the run table names the figures of the
+last run.
 
 Review findings
 ---------------
@@ -347,8 +399,9 @@ Not covered
 * Token distances inside a lane are not visible. The distances quoted for
   ``rows`` come from the model (``make_cases.py`` prints them per pass) and
   assume that consecutive columns of one engine start on the same row.
-* ``PASS_COUNT`` wrapping at 256, kinds 2 and 3 of the token, scan shift and
-  the clock gates' test enable.
+* ``PASS_COUNT`` wrapping at 256 and kinds 2 and 3 of the token. Scan shift
+  and the clock gates' test enable are covered on the netlist only, by the
+  scan shift simulation.
 * Four-state behaviour in this testbench. Verilator starts every flop at
   zero, so the random start states of these runs are built from traffic.
   Power-up from unknown is covered only by the four-state reset check above

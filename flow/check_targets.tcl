@@ -222,6 +222,23 @@ proc ::check_chains {misses_name block groups} {
   ::target misses [expr {$bad_ends == 0}] "no chain ends on a synchronizer's first stage"
 }
 
+# THRESHOLD VOLTAGE SHARE
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr logic_cells
+  if {$vt eq "SL"} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+::target misses [expr {$logic_cells > 0 && $slvt_share <= 35.0}] \
+  [format "SLVT at most 35%% of cells (%.1f%% of %d)" $slvt_share $logic_cells]
+
 if {$level eq "sfp_lane"} {
   # LANE OUTLINE
   ::target misses [expr {$aspect > 0.45 && $aspect < 0.55}] [format "outline near 1:2 (%.3f)" $aspect]
@@ -238,8 +255,10 @@ if {$level eq "sfp_lane"} {
   foreach memory $memories {
     set box [$memory getBBox]
     ::target misses [expr {[$memory getOrient] eq "R0"}] "[$memory getName] R0, pins facing west"
-    ::target misses [expr {[$box xMax] == [$core xMax] && [$box yMax] == $top}] \
-      "[$memory getName] stacked flush against the east edge from the north edge"
+    set gap [expr {$top - [$box yMax]}]
+    ::target misses [expr {[$box xMax] == [$core xMax] && $gap >= 0 && $gap < 48}] \
+      "[$memory getName] stacked against the east edge from the north edge ($gap nm gap)"
+    ::target misses [expr {[$box yMin] % 48 == 0}] "[$memory getName] pins on M4 tracks"
     set top [$box yMin]
   }
 
@@ -277,6 +296,7 @@ if {$level eq "sfp_lane"} {
     set box [$lane getBBox]
     ::target misses [expr {[$lane getOrient] eq "R0" && [$box yMax] == [$core yMax]}] \
       "[$lane getName] R0 against the north edge"
+    ::target misses [expr {[$box xMin] % 48 == 0}] "[$lane getName] pins on M5 tracks"
     if {$previous ne ""} {
       set channel [::um [expr {[$box xMin] - [$previous xMax]}]]
       ::target misses [expr {$channel > 0 && $channel <= 12.0}] \
@@ -341,8 +361,10 @@ if {$level eq "sfp_lane"} {
       "banks $pair and [expr {$pair + 4}] mirrored, pins facing each other"
     ::target misses [expr {$channel >= 10.0 && $channel <= 12.0}] \
       [format "bank pair %d pin channel %.2f um (10 to 12)" $pair $channel]
-    ::target misses [expr {[[$west getBBox] yMin] == [$core yMin] && [[$east getBBox] yMin] == [$core yMin]}] \
-      "bank pair $pair on the south edge"
+    set gap [expr {[[$west getBBox] yMin] - [$core yMin]}]
+    ::target misses [expr {$gap >= 0 && $gap < 48 && [[$east getBBox] yMin] == [[$west getBBox] yMin]}] \
+      "bank pair $pair on the south edge ($gap nm gap)"
+    ::target misses [expr {[[$west getBBox] yMin] % 48 == 0}] "bank pair $pair pins on M4 tracks"
     ::target misses [expr {[[$east getBBox] xMax] < [$die xMax] * 0.65}] "bank pair $pair in the west"
   }
 

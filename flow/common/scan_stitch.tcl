@@ -149,3 +149,28 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
 if {[dict size $domains]} {
   utl::error FLW 914 "Scan flops outside every listed domain: [dict keys $domains]."
 }
+
+# DANGLING BUFFERS
+# Placement buffered the shared SI net before the chains were stitched, so
+# that buffer tree now drives nothing. It is removed from the leaves up.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+utl::info FLW 916 "Scan stitch: $removed buffers without loads removed."

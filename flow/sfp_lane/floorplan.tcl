@@ -16,11 +16,16 @@ if {[llength $memories] != 4} {
   utl::error FLW 921 "Expected four lane memories, found [llength $memories]."
 }
 
+# The memories' M4 pins stand two tracks apart, so each memory's bottom edge
+# is put on a multiple of the M4 pitch (48 nm), which puts every pin on a
+# track. Stacked flush, the pins were 8 nm off track, and the router left
+# 8,900 violations at the pins.
+set track_pitch 48
 set top [$core yMax]
 foreach name [lsort -dictionary $memories] {
   set master [[$block findInst $name] getMaster]
   set x [expr {double([$core xMax] - [$master getWidth]) / $units}]
-  set top [expr {$top - [$master getHeight]}]
+  set top [expr {($top - [$master getHeight]) / $track_pitch * $track_pitch}]
   place_macro -macro_name $name -location [list $x [expr {double($top) / $units}]] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
 }

@@ -29,9 +29,13 @@ set lane_master [[$block findInst [lindex $lanes 0]] getMaster]
 set lane_width [::top_um $block [$lane_master getWidth]]
 set lane_height [::top_um $block [$lane_master getHeight]]
 set lane_y [expr {[::top_um $block [$core yMax]] - $lane_height}]
+# Each lane's west edge is put on a multiple of the M5 pitch (48 nm), so
+# that the lane's M5 pins stand on the top's M5 tracks.
+set track_pitch 0.048
 set x [expr {[::top_um $block [$core xMin]] + $lane_margin}]
 set lane_x {}
 foreach name $lanes {
+  set x [expr {floor($x / $track_pitch + 1e-6) * $track_pitch}]
   place_macro -macro_name $name -location [list $x $lane_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   lappend lane_x $x
@@ -55,7 +59,10 @@ if {[dict size $banks] != 8} {
 }
 set bank_master [[$block findInst [dict get $banks 0]] getMaster]
 set bank_width [::top_um $block [$bank_master getWidth]]
-set bank_y [::top_um $block [$core yMin]]
+# The banks' M4 pins are six tracks apart. Their bottom edge goes on the
+# first multiple of the M4 pitch above the core edge, which puts every pin on
+# a track.
+set bank_y [expr {ceil([::top_um $block [$core yMin]] / $track_pitch - 1e-6) * $track_pitch}]
 set x [expr {[::top_um $block [$core xMin]] + $bank_start}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set west [dict get $banks $pair]

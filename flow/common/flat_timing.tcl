@@ -1,0 +1,293 @@
+# Run by sta from the project's root, one session a mode and corner, with the
+# inputs named by the FLAT_ variables that the flat-timing rule sets.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+set lane_module sfp_lane
+set top_module sfp_top
+set ideal_clocks [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
+file mkdir $reports
+set failures {}
+set notes {}
+
+proc require {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    error "missing input $path"
+  }
+  return $path
+}
+
+proc slack_of {paths} {
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Runs a script with the timer's messages appended to a log, and fails on
+# any warning there, so that a name that matches nothing can't pass.
+proc logged {log script} {
+  set start [expr {[file exists $log] ? [file size $log] : 0}]
+  sta::redirect_file_append_begin $log
+  set status [catch {uplevel 1 $script} message]
+  sta::redirect_file_end
+  if {$status} {
+    error $message
+  }
+  set channel [open $log]
+  seek $channel $start
+  set text [read $channel]
+  close $channel
+  puts -nonewline $text
+  if {[regexp -line {^.*(?:Warning|Error).*$} $text line]} {
+    error "[file tail $log]: $line"
+  }
+}
+
+proc read_parasitics {log spef args} {
+  set channel [open $spef]
+  set header [read $channel 4096]
+  close $channel
+  if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+    error "$spef has no *DIVIDER line"
+  }
+  sta::set_path_divider $divider
+  logged $log { read_spef {*}$args $spef }
+  sta::set_path_divider /
+}
+
+set status [catch {
+  suppress_msg 1212
+
+  # LIBERTY
+  # The ICG cells' falling clock arc has a when condition that disables the
+  # default arc once SE or ENA is held at 1, so every gated register would go
+  # untimed in shift. Run-time copies of those libraries drop the condition.
+  file mkdir $reports/liberty
+  foreach lib [concat $::env(FLAT_LIBS) $::env(FLAT_MEMORIES)] {
+    require $lib
+    if {[file extension $lib] eq ".gz"} {
+      read_liberty $lib
+      continue
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    if {![regsub -all $pattern $text {\1} text]} {
+      read_liberty $lib
+      continue
+    }
+    set copy $reports/liberty/[file tail $lib]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    read_liberty $copy
+  }
+
+  # NETLISTS
+  if {[llength [get_lib_cells -quiet */$lane_module]]} {
+    error "a Liberty view of $lane_module is loaded"
+  }
+  read_verilog [require $::env(FLAT_LANE_DIR)/layout/final.v]
+  read_verilog [require $::env(FLAT_TOP_DIR)/layout/final.v]
+  link_design $top_module
+
+  set lanes [get_cells -quiet -filter "ref_name == $lane_module" *]
+  if {![llength $lanes]} {
+    error "no instance of $lane_module in $top_module"
+  }
+  foreach lane $lanes {
+    if {![get_property $lane is_hierarchical]} {
+      error "[get_full_name $lane] is a leaf cell, not the lane's netlist"
+    }
+  }
+  set lane_names [lmap lane $lanes { get_full_name $lane }]
+  puts "lane instances: $lane_names"
+
+  # PARASITICS
+  set top_spef [require $::env(FLAT_TOP_DIR)/parasitics/$corner.spef]
+  set lane_spef [require $::env(FLAT_LANE_DIR)/parasitics/$corner.spef]
+  read_parasitics $reports/spef.log $top_spef
+  foreach lane $lane_names {
+    read_parasitics $reports/spef.log $lane_spef -path $lane
+  }
+
+  # CONSTRAINTS
+  if {$ideal_clocks} {
+    lappend notes "clocks ideal"
+  } else {
+    set ::clock_tree_built 1
+  }
+  set sdc [require $::env(FLAT_SDC)]
+  logged $reports/sdc.log { source $sdc }
+
+  # The lane's memories have a typical view only. The top's SDC derates its
+  # own memories alone, so the lane's 10% is set here.
+  foreach lib $::env(FLAT_MEMORIES) {
+    set memories [get_lib_cells -quiet */[file rootname [file tail $lib]]]
+    if {[llength $memories]} {
+      set_timing_derate -early 0.90 -cell_delay $memories
+      set_timing_derate -late 1.10 -cell_delay $memories
+    }
+  }
+
+  # ANNOTATION
+  # A driver whose net has no load has nothing to annotate (the unused low
+  # APB address bits, for one). Those are listed apart, and every other
+  # unannotated or partly annotated driver fails.
+  report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+  set channel [open $reports/annotation.rpt]
+  set found {}
+  set kind ""
+  set drivers {unannotated {} partial {}}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set kind unannotated
+      dict set found $kind $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set kind partial
+      dict set found $kind $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $kind ne ""} {
+      dict lappend drivers $kind $name
+    } elseif {[regexp {^  (\S+)$} $line] && $kind eq "partial"} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      error "annotation report line not understood: $line"
+    }
+  }
+  close $channel
+  foreach kind {unannotated partial} {
+    if {![dict exists $found $kind] || [llength [dict get $drivers $kind]] != [dict get $found $kind]} {
+      error "annotation report incomplete"
+    }
+  }
+  set unannotated [dict get $found partial]
+  set unloaded {}
+  foreach name [dict get $drivers unannotated] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "unannotated driver $name not found"
+    }
+    if {[llength [get_fanout -from $pin -flat -pin_levels 1 -trace_arcs all]] > 1} {
+      incr unannotated
+    } else {
+      lappend unloaded $name
+    }
+  }
+  set channel [open $reports/unloaded.rpt w]
+  puts $channel [join $unloaded \n]
+  close $channel
+  if {$unannotated} {
+    lappend failures "$unannotated loaded nets without parasitics"
+  }
+  if {[llength $unloaded]} {
+    lappend notes "[llength $unloaded] drivers without load"
+  }
+
+  # SLACK
+  set setup_wns [format %.1f [sta::worst_slack -max]]
+  set setup_tns [format %.1f [sta::total_negative_slack -max]]
+  set hold_wns [format %.1f [sta::worst_slack -min]]
+  set hold_tns [format %.1f [sta::total_negative_slack -min]]
+  if {$setup_wns < 0} {
+    lappend failures "setup slack $setup_wns ps"
+  }
+  if {$hold_wns < 0} {
+    lappend failures "hold slack $hold_wns ps"
+  }
+  set fields {slew capacitance fanout}
+  report_checks -path_delay max -format full_clock_expanded -group_path_count 5 \
+    -fields $fields -digits 1 > $reports/setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -group_path_count 5 \
+    -fields $fields -digits 1 > $reports/hold.rpt
+
+  # UNCONSTRAINED ENDPOINTS
+  # The reset inputs are bounded by set_max_delay alone and have no input
+  # delay, so the first stages of their synchronizers show as unconstrained.
+  # Any other unconstrained endpoint fails.
+  check_setup -verbose > $reports/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
+  set channel [open $reports/unconstrained.rpt]
+  set endpoints {}
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+      continue
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      lappend endpoints $name
+    } elseif {[string trim $line] ne ""} {
+      error "check_setup line not understood: $line"
+    }
+  }
+  close $channel
+  if {[llength $endpoints] != $count} {
+    error "check_setup listed [llength $endpoints] of $count unconstrained endpoints"
+  }
+  set async_inputs $::env(FLAT_ASYNC_INPUTS)
+  foreach name $endpoints {
+    set starts [get_fanin -to [sta::find_pin $name] -startpoints_only]
+    foreach start $starts {
+      if {[get_full_name $start] ni $async_inputs} {
+        lappend failures "$name is unconstrained"
+        break
+      }
+    }
+  }
+  set unconstrained $count
+
+  # LANE BOUNDARY
+  # Paths through each lane's input pins, through its output pins, and from
+  # the lane's cells to its own cells.
+  set boundary [open $reports/boundary.txt w]
+  puts $boundary [format "%-10s %-8s %10s %10s" lane paths setup hold]
+  foreach lane $lane_names {
+    set cells [get_cells $lane/*]
+    foreach side {into out_of inside} {
+      switch $side {
+        into {
+          set selection [list -through [get_pins -filter "direction == input" $lane/*]]
+        }
+        out_of {
+          set selection [list -through [get_pins -filter "direction == output" $lane/*]]
+        }
+        inside {
+          set selection [list -from $cells -to $cells]
+        }
+      }
+      set setup [slack_of [find_timing_paths {*}$selection -path_delay max -sort_by_slack]]
+      set hold [slack_of [find_timing_paths {*}$selection -path_delay min -sort_by_slack]]
+      puts $boundary [format "%-10s %-8s %10s %10s" $lane $side $setup $hold]
+      if {$setup eq "none" || $hold eq "none"} {
+        lappend failures "no timed path $side $lane"
+      }
+      if {$side ne "inside"} {
+        report_checks {*}$selection -path_delay max -format full_clock_expanded \
+          -fields $fields -digits 1 >> $reports/boundary_setup.rpt
+        report_checks {*}$selection -path_delay min -format full_clock_expanded \
+          -fields $fields -digits 1 >> $reports/boundary_hold.rpt
+      }
+    }
+  }
+  close $boundary
+} message]
+
+# RESULT
+if {$status} {
+  lappend failures "error: $message"
+  set row [list $mode $corner - - - - - -]
+} else {
+  set row [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated $unconstrained]
+}
+lappend row [expr {[llength $failures] ? "FAIL" : "PASS"}] [join $notes ", "]
+set channel [open $reports/result.txt w]
+puts $channel [join $row \t]
+foreach failure $failures {
+  puts $channel "FAIL: $failure"
+}
+close $channel
+puts [join $row \t]
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+exit [expr {[llength $failures] ? 1 : 0}]
