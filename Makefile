@@ -33,7 +33,7 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
   final-top reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
-  signoff sum-paths-lane-final power-sources
+  signoff sum-paths-lane-final power-sources lane-views
 all: place-lane place-top
 
 # STAGE KEYS
@@ -103,7 +103,13 @@ lane_views = build/sfp_lane/sfp_lane.lef build/sfp_lane/sfp_lane_slow.lib build/
   build/sfp_lane/sfp_lane_typical.lib
 
 $(eval $(call level_rules,sfp_lane,,))
-$(eval $(call level_rules,sfp_top,$(lane_views),build/sfp_lane/abstract.done))
+$(eval $(call level_rules,sfp_top,$(lane_views),lane-views))
+
+# The top only reads the lane's views, and never rebuilds the lane itself.
+lane-views:
+	@for view in $(lane_views); do \
+	  test -f $$view || { echo "$$view is missing: run make abstract-lane"; exit 1; }; \
+	done
 
 # LEVELS
 synth-lane: build/sfp_lane/synth.done
@@ -285,4 +291,5 @@ ci:
 	signoff run signoff/sfp_lane.toml --only lock,design,bench,mutants
 	signoff run signoff/sfp_top.toml --only lock,design,bench,mutants
 	$(MAKE) reset-x place-lane targets-sfp_lane early-lane
-	$(MAKE) early-top LANE_VIEW_STAGE=3_place
+	$(MAKE) abstract-lane LANE_VIEW_STAGE=3_place
+	$(MAKE) early-top

@@ -11,3 +11,4 @@ top_03,sfp_top,global place,370.224x264.33,,,n/a,n/a,n/a,,,,,regions before full
 top_04,sfp_top,place,370.224x264.33,-60.3,-980.9,n/a,n/a,n/a,11026.7,74543,18.0,,soft blockages over the channels; misses in u_fp_gen
 top_05,sfp_top,place,370.224x264.33,8.9,0.0,n/a,n/a,n/a,11100.2,74921,17.9,1.06,against lane_06 views; flow checks pass
 lane_07,sfp_lane,detailed route (stopped),81.756x163.62,0.3,0.0,0.0,0,8859,,,,,lane_06 placement with clock tree hooks; figures at global route with the 200 ps sum margin; router stuck at memory pins 8 nm off track
+lane_08,sfp_lane,GDS and sign-off,81.756x163.62,28.2,0.0,8.7,0,0,6107.8,46550,30.0,,commit 53d486c with memories on tracks; signoff: setup SS +28.2 ps; hold FF +8.7 ps; IR 0.67%; power 39.1 mW; sum registers 186.7 ps; failed structure (tok_data[143]) and electrical (scan ports unbuffered)

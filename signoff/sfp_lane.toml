@@ -54,3 +54,8 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 what = "constant_output"
 names = ["drn_spare"]
 reason = "the drain's spare status bit is driven low until a use is defined"
+
+[[allow]]
+what = "unread_input"
+names = ["tok_data[143]"]
+reason = "bit 143 of the token is reserved and always zero (Speyeria-PRJ specification, token format)"

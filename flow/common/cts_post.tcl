@@ -49,6 +49,46 @@ foreach record $memory_clocks {
   $iterm connect $memory_net($inst_name)
 }
 
+# DELAYED CLOCK BRANCHES
+# CLOCK_DELAY_NETS pairs a gated clock net with a count of buffers put between
+# its clock gate and the branch below it. The tree builder clocks the lane's
+# sum registers, behind their gate, about 30 ps ahead of the select registers
+# that feed them, which takes that much from the margin that R8 keeps for
+# the saturating-sum change.
+if {[env_var_exists_and_non_empty CLOCK_DELAY_NETS]} {
+  set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  foreach {net_name count} $::env(CLOCK_DELAY_NETS) {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 917 "No clock net $net_name."
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 918 "Clock net $net_name has no driver."
+    }
+    lassign [[$driver getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name [string map {. _ [ _ ] {}} $net_name]_delay_$index
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set upstream [odb::dbNet_create $block ${name}_in]
+      $upstream setSigType CLOCK
+      $driver disconnect
+      $driver connect $upstream
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      set net $upstream
+    }
+    utl::info FLW 919 "$net_name delayed by $count buffers."
+  }
+}
+
 # TIMING WITH THE TREE
 # The flow's SDC_FILE is gone by this step, so the SDC comes by FLOW_SDC.
 set ::clock_tree_built 1

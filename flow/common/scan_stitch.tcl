@@ -54,6 +54,37 @@ proc ::scan_output_net {block flop} {
   return $net
 }
 
+# PORT BUFFERS
+# The flow buffers the ports before the chains exist, so each chain gets a
+# buffer of its own at its scan_in and scan_out port, placed at the flop.
+proc ::scan_buffer {block name flop} {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc ::scan_port_buffer {block port_name flop} {
+  set port_net [::scan_port_net $block $port_name]
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [::scan_buffer $block "${name}_buffer" $flop]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc ::scan_output_buffer {block port_name chain_net flop} {
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [::scan_buffer $block "${name}_buffer" $flop]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # A net left without loads loses its buffer or tie driver, and so on upstream.
 proc ::scan_drop_dangling {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -126,7 +157,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     set tail [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $tail]]
 
-    set previous [::scan_port_net $block "scan_in\[[expr {$first + $chain}]\]"]
+    set previous [::scan_port_buffer $block "scan_in\[[expr {$first + $chain}]\]" [lindex $members 0]]
     foreach flop $members {
       set si [$flop findITerm SI]
       $si disconnect
@@ -141,7 +172,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       $out disconnect
       ::scan_drop_dangling $old
     }
-    $out connect $previous
+    $out connect [::scan_output_buffer $block "scan_out\[[expr {$first + $chain}]\]" $previous $tail]
     utl::info FLW 913 "Scan chain [expr {$first + $chain}] ($clock): [llength $members] flops."
   }
 }

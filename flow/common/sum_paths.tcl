@@ -5,9 +5,17 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SUM_STAGE).odb
 unset -nocomplain ::env(SCAN_EN_FREE)
-read_sdc $::env(SUM_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# The routed lane is read with its tree and extracted parasitics.
+if {$::env(SUM_STAGE) eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SUM_SDC)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc $::env(SUM_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # SUM REGISTERS
 set sums [get_cells -hierarchical -filter "ref_name =~ *DFF* || ref_name =~ SDF*" *u_acc_rmw.row_sum*]
