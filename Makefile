@@ -50,7 +50,7 @@ place_inputs = flow/common.mk@PLACEMENT flow/$(1)/config.mk@PLACEMENT \
   flow/common/supply_connect.tcl
 cts_inputs = flow/common.mk@CLOCK\ TREE flow/$(1)/config.mk@CLOCK\ TREE \
   flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/$(1)/func.sdc
-route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING
+route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING $(wildcard flow/$(1)/global_route.tcl)
 final_inputs = flow/common.mk@LAYOUT flow/$(1)/config.mk@LAYOUT
 
 define level_rules

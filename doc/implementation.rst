@@ -137,6 +137,10 @@ fixed at RTL freeze.
   places them inside those regions after a first placement without pins,
   and keeps them off the M5 straps.
 
+The chains are stitched after global placement, so the stitch also puts a
+buffer at each chain's ``scan_in`` and ``scan_out`` port and removes the
+buffer tree that placement had built on the shared ``SI`` net.
+
 The grid has M1 and M2 followpin rails and M5 straps of 0.12 um at a 4.32 um
 pitch, joined to the memories' M4 rails where they cross them. The straps are
 the lane's supply pins, which the top joins from M6. Signals route on M2 to
@@ -218,6 +222,11 @@ M5, since the tree routes on M4 and up.
 * In the lane the flow adds 200 ps of setup uncertainty at the sum
   registers' clock pins, so that repair keeps the margin that the
   saturating-sum change needs (R8). Sign-off reads the plain SDC.
+* The builder clocked the sum registers, behind their clock gate, 33 ps
+  ahead of the select registers that feed them (343 ps against 310 ps at the
+  slow corner). Two ``BUFx4`` between that gate and its branch delay the sum
+  registers' clock. Only short paths start at the sum registers (the written
+  register and the memory write data), so the delay costs nothing there.
 * In the flow ``scan_en`` is timed and free until the tree is built, so that
   the shift paths through ``SI`` get hold repair. After the tree it is a
   false path in the flow. The clock gates' early clock pins would otherwise

@@ -176,15 +176,13 @@ level  draw     caught    needed
 =====  =======  ========  ======
 top    all      26 of 30  26
 top    control  18 of 20  14
-lane   all      29 of 30  26
+lane   all      28 of 30  26
 lane   control  19 of 20  14
 =====  =======  ========  ======
 
-The last two mutants caught at the top were a lost reset on the enable of
-the tile port registers' clock gate, which leaves ``tlast`` and ``tuser`` at
-their old values through a core reset, and a pass command decoded in the
-wrong state, which copies ``RELEASE`` from a command written while the
-previous pass waits for its brick. ``framing`` catches both.
+The top's figures come from a sign-off run of the mutants after the tile
+port and pass-through registers moved from clock gates to enables, the
+lane's from the lane's full sign-off run on the same RTL.
 
 We found no test at the ports for the survivors below.
 
@@ -229,6 +227,10 @@ unit               change                    why the ports never show it
 ``acc_rmw``        memory read enable        The extra reads are never used,
                    always high (lane draw)   because every use of the read
                                              data follows a read of its row.
+``tok_in``         the pin register's gate   The token register holds data
+                   opens in every cycle out  only, read in the cycle after a
+                   of reset (lane draw)      take, and then holds the taken
+                                             token either way.
 =================  ========================  ==================================
 
 Four-state reset check

@@ -112,7 +112,10 @@ module drain_collect (
   end
 
   // TILE STREAM SKID BUFFER
-  // The pin tready steers only the output registers' gate and select.
+  // The pin tready steers only the output registers' enable and select. These
+  // registers take plain enables, not clock gates, because a gate's clock pin
+  // runs about 230 ps ahead of its registers and left tready's path 75 ps
+  // short of its budget.
   logic         tile_pop;
   logic         out_load;
   logic         spare_load;
@@ -121,53 +124,43 @@ module drain_collect (
   logic         spare_last;
   logic [3:0]   spare_user;
   logic [255:0] spare_data;
-  logic         out_clk;
-  logic         spare_clk;
 
   assign tile_pop = m_axis_tile_tvalid && m_axis_tile_tready;
   assign out_load = (!m_axis_tile_tvalid || m_axis_tile_tready) && (spare_valid || collect);
   assign spare_load = collect && m_axis_tile_tvalid && !m_axis_tile_tready;
   assign spare_valid_next = spare_load || (spare_valid && m_axis_tile_tvalid && !m_axis_tile_tready);
 
-  clk_gate u_out_gate (
-    .clk     (clk),
-    .en      (out_load || rst),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  clk_gate u_spare_gate (
-    .clk     (clk),
-    .en      (spare_load || rst),
-    .test_en (scan_en),
-    .gclk    (spare_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (spare_valid) begin
-      m_axis_tile_tdata <= spare_data;
-    end else begin
-      m_axis_tile_tdata <= beat_data;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (spare_valid) begin
+        m_axis_tile_tdata <= spare_data;
+      end else begin
+        m_axis_tile_tdata <= beat_data;
+      end
     end
   end
 
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tile_tlast <= 1'b0;
       m_axis_tile_tuser <= '0;
-    end else if (spare_valid) begin
-      m_axis_tile_tlast <= spare_last;
-      m_axis_tile_tuser <= spare_user;
-    end else begin
-      m_axis_tile_tlast <= beat == 8'd255;
-      m_axis_tile_tuser <= beat_user;
+    end else if (out_load) begin
+      if (spare_valid) begin
+        m_axis_tile_tlast <= spare_last;
+        m_axis_tile_tuser <= spare_user;
+      end else begin
+        m_axis_tile_tlast <= beat == 8'd255;
+        m_axis_tile_tuser <= beat_user;
+      end
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= beat_data;
-    spare_last <= beat == 8'd255;
-    spare_user <= beat_user;
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_data <= beat_data;
+      spare_last <= beat == 8'd255;
+      spare_user <= beat_user;
+    end
   end
 
   always_ff @(posedge clk) begin

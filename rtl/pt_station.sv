@@ -1,7 +1,6 @@
 // One flop station of the neighbour's pass-through bus.
 module pt_station (
   input  logic         clk,
-  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [511:0] in_data,
   output logic         out_valid,
@@ -9,23 +8,17 @@ module pt_station (
 );
 
   // No reset here, because the neighbour's traffic must pass while this
-  // block is in reset. The gate enable is not ORed with a reset either,
-  // so the data holds whenever valid is low.
-  logic data_clk;
-
-  clk_gate u_data_gate (
-    .clk     (clk),
-    .en      (in_valid),
-    .test_en (scan_en),
-    .gclk    (data_clk)
-  );
-
+  // block is in reset. The data holds whenever valid is low. A plain enable
+  // serves here, not a clock gate, because the first station's valid comes
+  // from the north port and a gate's early clock pin left it 41 ps short.
   always_ff @(posedge clk) begin
     out_valid <= in_valid;
   end
 
-  always_ff @(posedge data_clk) begin
-    out_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      out_data <= in_data;
+    end
   end
 
 endmodule

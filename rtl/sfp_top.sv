@@ -437,7 +437,6 @@ module sfp_top
 
   pt_station u_pt_station1 (
     .clk       (clk),
-    .scan_en   (scan_en),
     .in_valid  (pt_in_valid),
     .in_data   (pt_in_data),
     .out_valid (pt_mid_valid),
@@ -446,7 +445,6 @@ module sfp_top
 
   pt_station u_pt_station2 (
     .clk       (clk),
-    .scan_en   (scan_en),
     .in_valid  (pt_mid_valid),
     .in_data   (pt_mid_data),
     .out_valid (pt_out_valid),

@@ -41,5 +41,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
 export FLOW_SDC = $(LEVEL_DIR)/func.sdc
 export MEMORY_CLOCK_PINS = fakeram_256x64/clk
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
 # CHECKS
 export ASYNC_INPUTS = rst_n presetn

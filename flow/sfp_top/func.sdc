@@ -78,6 +78,22 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_clock -max 472 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[23]}]
 
+# The lanes' chains (0 to 15) run from the south edge to the lanes and back,
+# about 300 um, and carry no function in this mode. Their scan_in pins reach
+# only SI pins, which scan_en low deselects, but the lane's timing view has
+# those arcs without the condition. Flat timing unsets these exceptions and
+# finds no path from the inputs. The outputs are the chains' last flops,
+# which nothing samples in this mode. Setup only, so that hold stays timed
+# for shift.
+set lane_scan_inputs {}
+set lane_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend lane_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend lane_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_false_path -setup -from $lane_scan_inputs
+set_false_path -setup -to $lane_scan_outputs
+
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
