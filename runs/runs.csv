@@ -12,3 +12,7 @@ top_04,sfp_top,place,370.224x264.33,-60.3,-980.9,n/a,n/a,n/a,11026.7,74543,18.0,
 top_05,sfp_top,place,370.224x264.33,8.9,0.0,n/a,n/a,n/a,11100.2,74921,17.9,1.06,against lane_06 views; flow checks pass
 lane_07,sfp_lane,detailed route (stopped),81.756x163.62,0.3,0.0,0.0,0,8859,,,,,lane_06 placement with clock tree hooks; figures at global route with the 200 ps sum margin; router stuck at memory pins 8 nm off track
 lane_08,sfp_lane,GDS and sign-off,81.756x163.62,28.2,0.0,8.7,0,0,6107.8,46550,30.0,,commit 53d486c with memories on tracks; signoff: setup SS +28.2 ps; hold FF +8.7 ps; IR 0.67%; power 39.1 mW; sum registers 186.7 ps; failed structure (tok_data[143]) and electrical (scan ports unbuffered)
+top_06,sfp_top,clock tree (stopped),370.224x264.33,-2965.0,,,,,,,,,placed lane views; scan_en timed after the tree: every scan-enable pin failed (-2965 ps at the APB registers); scan_en made a flow false path after the tree
+top_07,sfp_top,clock tree (stopped),370.224x264.33,-2091.4,,,,,,,,,placed lane views; lane scan inputs 300 um from their ports at -2091 ps in functional mode
+top_09,sfp_top,global route (failed),370.224x264.33,-74.5,-1298.1,-76.7,22,,,,,,lane_08 views; after the tree tready and pt_in_valid short at their clock gates (-74.5 and -40.6 ps); GRT-0116 with 22 gcells of M6 over lane 2
+lane_09,sfp_lane,GDS and sign-off,81.756x163.62,35.7,0.0,4.0,0,0,6101.5,46550,28.8,,commit d173a4d; SIGNOFF PASS; IR 0.67%; power 39.1 mW; sum registers 183.7 ps routed (200.1 at global route)

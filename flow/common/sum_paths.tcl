@@ -11,6 +11,11 @@ if {$::env(SUM_STAGE) eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $::env(SUM_SDC)
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$::env(SUM_STAGE) eq "5_1_grt"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SUM_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   read_sdc $::env(SUM_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
