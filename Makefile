@@ -285,11 +285,12 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Sources and bench of both levels, the lane through placement with the
-# flow's checks and targets, and both levels' constraints by the early run.
+# Sources, bench, mutants and coverage of both levels, the four-state reset
+# check, the lane through placement with the flow's checks and targets, and
+# both levels' constraints by the early run.
 ci:
-	signoff run signoff/sfp_lane.toml --only lock,design,bench,mutants
-	signoff run signoff/sfp_top.toml --only lock,design,bench,mutants
+	signoff run signoff/sfp_lane.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/sfp_top.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) reset-x place-lane targets-sfp_lane early-lane
 	$(MAKE) abstract-lane LANE_VIEW_STAGE=3_place
 	$(MAKE) early-top

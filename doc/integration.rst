@@ -101,16 +101,29 @@ Clocks and resets at the boundary
 ---------------------------------
 
 * The lane has one clock, ``clk``, 943 ps in ``func`` and 10 ns in
-  ``shift``. Its views are written from the placed lane with ideal clocks, so
-  the clock's insertion delay inside the lane is not in them yet. The top's
-  tree must be balanced against the lane's own insertion delay once the lane
-  has a tree.
+  ``shift``. Its views are written from the routed lane with extracted
+  parasitics, one corner a session and without a driving cell. They carry
+  the lane's own insertion delay as its clock tree path, and the top's tree
+  builder clocks each lane's pin that much earlier:
+
+  ======  ===================  ===================
+  corner  shortest path (ps)   longest path (ps)
+  ======  ===================  ===================
+  slow    162                  277
+  fast    87                   164
+  ======  ===================  ===================
+
 * The lane's ``rst_n`` is synchronous: the top drives it from one register
   per lane (``lane_rst_n``), and the lane registers it again at its pins.
 * ``scan_en`` reaches the lanes directly from the top's port. Lane k's chains
   are top chains 4k to 4k+3, wired port to pin with no logic between, so a
   lane's chains never mix with the top's clock trees and no lockup latch is
-  needed at the boundary.
+  needed at the boundary. Every chain has a buffer at its ``scan_in`` and
+  ``scan_out`` pin. The lanes' chains hold 970 flops each and keep their
+  polarity from ``scan_in`` to ``scan_out``. In functional mode the top's
+  SDC makes the lanes' scan ports setup false paths, because they carry no
+  function there and the lane's view times them without the ``scan_en``
+  condition.
 * The top's ``rst_n`` and ``presetn`` are asynchronous and reach only the
   reset synchronizers of both clocks. Their paths are bounded to 943 ps with
   no hold check. Paths between ``pclk`` and ``clk`` are bounded the same way.

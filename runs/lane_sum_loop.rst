@@ -66,11 +66,54 @@ Diagnosis
   and the SDC written after it carries a bare ``set_max_delay 743`` with no
   pins. That bound was removed again.
 
+Clock tree and routing
+----------------------
+
+Repair never acted on these paths at placement, so the flow now adds 200 ps
+of setup uncertainty at the sum registers' clock pins after the tree
+(flow only, sign-off reads the plain SDC), and ``lane_09`` also delays the
+sum registers' clock branch by two buffers. Repair then closes the margin at
+global route, and detailed routing takes some of it back:
+
+==========  ==========================  =========  ==========
+run         database                    sum regs   memory leg
+==========  ==========================  =========  ==========
+lane_08     routed, flow extraction     186.7 ps   265.8 ps
+lane_09     global route                200.1 ps   293.1 ps
+lane_09     routed, flow extraction     183.7 ps   299.5 ps
+==========  ==========================  =========  ==========
+
+Saturating-sum trial
+--------------------
+
+``make trial-saturate`` builds the lane with ``eco/saturate.patch``
+(clamp at the signed 32-bit limits, a sticky overflow flag on ``drn_spare``)
+applied to a copy of the RTL. The trial was placed with the flow of commit
+9016dfe and then taken through the tree and global route with the flow of
+commit d173a4d, beside the baseline of the same stages:
+
+=============================  ==========  ==========
+figure                         baseline    trial
+=============================  ==========  ==========
+sum registers, placed          134.7 ps    86.5 ps
+memory leg, placed             223.4 ps    138.1 ps
+sum registers, global route    200.1 ps    200.0 ps
+memory leg, global route       293.1 ps    260.0 ps
+cells after synthesis          46,550      46,947
+=============================  ==========  ==========
+
+At placement, where nothing repairs these paths, the clamp costs 48 ps on
+the sum registers and 85 ps on the memory leg, most of it a select that
+one buffer fans out to 31 loads. With the flow's margin after the tree,
+repair recovers it, and the trial reaches global route with the same margin
+as the baseline. The trial was not routed.
+
 Open
 ----
 
-The margin stands at 135 ps (run ``c``'s structure, now committed) against
-200 ps. Next steps: a bound on these paths re-applied by name after each
-master swap, or a placement region for ``acc_rmw`` and the memories' read
-leg. The memory read leg keeps 223 ps. Clock trees, routing and the
-saturating-sum trial were not run.
+The routed lane keeps 183.7 ps against 200 ps. Three attempts have now
+missed it: the structural changes of runs ``a`` to ``e``, the flow margin
+(``lane_08``) and the delayed clock branch (``lane_09``). The next step is two
+more buffers on the sum registers' branch, which the tree left 24 ps ahead
+of the select registers, and a flow margin of 230 ps to cover what routing
+takes back.

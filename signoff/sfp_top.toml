@@ -1,5 +1,8 @@
 include = "signoff/sfp_top.limits.toml"
 design = "designs/sfp_top.json"
+# The top holds about 160,000 cells with its lanes, so every tool gets three
+# times its usual time.
+patience = 3
 
 [files]
 synth = "build/sfp_top/results/1_2_yosys.v"

@@ -60,7 +60,7 @@ if {[env_var_exists_and_non_empty CLOCK_DELAY_NETS]} {
   foreach {net_name count} $::env(CLOCK_DELAY_NETS) {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-      utl::error FLW 917 "No clock net $net_name."
+      utl::error FLW 920 "No clock net $net_name."
     }
     set driver NULL
     foreach iterm [$net getITerms] {

@@ -122,19 +122,46 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     utl::error FLW 911 "No scan flop is clocked from $clock."
   }
 
-  # SERPENTINE ORDER
-  set keyed {}
+  # SERPENTINE ORDER BY CLOCK BRANCH
+  # Flops behind one clock gate stay together, so that neighbours in a chain
+  # share a branch of the tree and their shift paths need little hold
+  # repair. Ordered by location alone, the top's chains crossed branches at
+  # most steps, and hold repair after the tree stopped at its buffer limit
+  # (18,197 buffers, -41 ps). The branches follow the serpentine by their
+  # centres, and the flops of a branch follow it by their own places.
+  set branches {}
   foreach flop [dict get $domains $clock] {
     lassign [$flop getLocation] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$flop getName] $flop]
+    dict lappend branches [[[$flop findITerm CLK] getNet] getName] [list $x $y $flop]
   }
-  set ordered [lsort -index 2 $keyed]
-  set ordered [lsort -integer -index 1 $ordered]
+  set keyed {}
+  dict for {branch members} $branches {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach member $members {
+      lassign $member x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set size [llength $members]
+    set branch_row [expr {int($y_sum / $size / $band)}]
+    set branch_along [expr {$branch_row % 2 ? -$x_sum / $size : $x_sum / $size}]
+    foreach member $members {
+      lassign $member x y flop
+      set row [expr {int($y / $band)}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $branch_row $branch_along $branch $row $along [$flop getName] $flop]
+    }
+  }
+  set ordered [lsort -index 5 $keyed]
+  set ordered [lsort -integer -index 4 $ordered]
+  set ordered [lsort -integer -index 3 $ordered]
+  set ordered [lsort -index 2 $ordered]
+  set ordered [lsort -real -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]
-  set flops [lmap entry $ordered {lindex $entry 3}]
+  set flops [lmap entry $ordered {lindex $entry 6}]
   dict unset domains $clock
+  utl::info FLW 917 "Scan domain $clock: [dict size $branches] clock branches."
 
   # CUT AND STITCH
   set total [llength $flops]
