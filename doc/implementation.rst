@@ -79,7 +79,12 @@ Scan
 database before the floorplan: each ``DFFHQN`` flop becomes the ``SDFH`` flop
 of the same drive and threshold, SE joins ``scan_en`` and SI waits on the
 chain's input. After global placement the flops of each clock domain are
-ordered along a serpentine of 5.4 um row bands and cut into equal chains. A
+grouped by clock branch (the net on their clock pin, one per clock gate),
+the branches are ordered along a serpentine of 5.4 um row bands by their
+centres, the flops of each branch along the same serpentine, and the list is
+cut into equal chains. Neighbours in a chain then share a branch of the tree
+at all but about one step in a hundred, which keeps the shift paths' hold
+repair small. A
 chain never ends on the first stage of a synchronizer. ``SDFH`` has only QN, so
 the chains invert at every stage.
 

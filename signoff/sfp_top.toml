@@ -231,3 +231,8 @@ sources.VSS = [
   ["M7", 361.800, 112.500], ["M7", 361.800, 142.500], ["M7", 361.800, 172.500], ["M7", 361.800, 202.500],
   ["M7", 361.800, 232.500], ["M7", 361.800, 262.500],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored (Speyeria-PRJ interface, ports)"
