@@ -44,5 +44,9 @@ export MEMORY_CLOCK_PINS = fakeram_256x64/clk
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
+# LAYOUT
+# The lanes' layout comes from the routed lane.
+export ADDITIONAL_GDS = $(LANE_DIR)/results/6_final.gds
+
 # CHECKS
 export ASYNC_INPUTS = rst_n presetn
