@@ -137,14 +137,15 @@ the lane's memory inputs need about 50 ps each at every corner. The lane keeps
 2 um of free rows in front of the memory pins for those buffers. At the top,
 each bank pair's 11 um channel keeps 7 um of rows for the banks' hold buffers.
 
-What is placed
---------------
+What is built
+-------------
 
-* Both levels are synthesized, scanned and placed, with clock gates in.
-* The lane's chains are stitched (four of 970 flops) and the top's chains
-  are stitched by domain (seven of 1,774 flops on ``clk``, one of 373 on
-  ``pclk``).
-* The top is placed against the lane's abstract from the lane's placed
-  database, so every top figure that depends on the lane is an estimate.
-* Not yet done at either level: clock trees, routing, parasitic extraction,
-  final views and flat timing.
+* Both levels are synthesized, scanned, placed, given clock trees and
+  routed to GDS, with clock gates in.
+* The lane passes sign-off (run ``lane_09``), and its views are written
+  from that database.
+* The top is routed against those views (run ``top_11``) and fails sign-off
+  on setup, slew, IR drop and 15 routing violations at its west-edge pins.
+  The run table and ``signoff/pending`` carry the figures.
+* The lane's chains hold 970 flops each, the top's seven ``clk`` chains
+  1,774 and its ``pclk`` chain 373, which inverts from end to end.

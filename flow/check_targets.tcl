@@ -154,7 +154,10 @@ proc ::trace_chain {block index} {
   set net [$start getNet]
   set flops {}
   while {$net ne "NULL"} {
+    # A chain flop's QN may also drive a macro, so a macro ends the trace
+    # only where no scan input or scan_out follows.
     set next NULL
+    set macro {}
     foreach load [::net_loads $net] {
       if {[string match *dbBTerm $load]} {
         if {[$load getName] eq "scan_out\[$index\]"} {
@@ -171,9 +174,12 @@ proc ::trace_chain {block index} {
         set next [[$inst findITerm QN] getNet]
         break
       }
-      if {[[$inst getMaster] isBlock]} {
-        return [list macro [list [$inst getName] [[$load getMTerm] getName]]]
+      if {[[$inst getMaster] isBlock] && ![llength $macro]} {
+        set macro [list [$inst getName] [[$load getMTerm] getName]]
       }
+    }
+    if {$next eq "NULL" && [llength $macro]} {
+      return [list macro $macro]
     }
     set net $next
   }

@@ -45,9 +45,10 @@ reason = "both resets are asynchronous pins that reach only the two-flop reset s
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are chain stages and both resets are held inactive"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "the lanes' scan inputs reach only SI pins of their chains, which scan_en low deselects in functional mode, so the functional SDC leaves them untimed"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,12 +57,12 @@ reason = "toggles of the two-phase command and status handshakes, each into its 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cmd_fields", "u_apb_regs.geometry"]
+from = ["u_apb_regs.cmd_fields", "u_apb_regs.cmd_geom"]
 reason = "command fields and geometry stay unchanged from the CMD write until the acknowledge returns, and the core copies them only while the synchronized request is pending"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.status_word"]
+from = ["u_apb_regs.status_word", "u_apb_regs.state_sent"]
 reason = "the status word is held until acknowledged and the APB side captures it only on the synchronized request"
 
 [[inserted]]

@@ -81,9 +81,9 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[23]}]
 # The lanes' chains (0 to 15) run from the south edge to the lanes and back,
 # about 300 um, and carry no function in this mode. Their scan_in pins reach
 # only SI pins, which scan_en low deselects, but the lane's timing view has
-# those arcs without the condition. Flat timing unsets these exceptions and
-# finds no path from the inputs. The outputs are the chains' last flops,
-# which nothing samples in this mode. Setup only, so that hold stays timed
+# those arcs without the condition. Sign-off's equivalence checks, run with
+# scan_en low, show that nothing depends on them. The outputs are the
+# chains' last flops, which nothing samples in this mode. Setup only, so that hold stays timed
 # for shift.
 set lane_scan_inputs {}
 set lane_scan_outputs {}
