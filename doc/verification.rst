@@ -352,7 +352,8 @@ same 10% derate as in the lane's own SDC. A session fails on any error or
 missing file, on negative setup or hold slack, on any loaded net without
 parasitics, and on an unconstrained endpoint that is not a reset
 synchronizer's first stage. The reports list the worst paths into, out of and
-inside each lane. The run record in the run table names the figures of the
+inside each lane. In functional mode a session also times the lanes' scan
+inputs without their exception and reports that slack. The run record in the run table names the figures of the
 last run.
 
 Review findings

@@ -12,3 +12,15 @@ sfp_lane,setup_slack_ns,0.035717
 sfp_lane,synth_cells,46550
 sfp_lane,timed_endpoints,16332
 sfp_lane,wire_length_um,206993
+sfp_top,cell_area_um2,12411.5
+sfp_top,core_area_um2,97461.5
+sfp_top,die_area_um2,97861.3
+sfp_top,excepted_endpoints,1336
+sfp_top,exceptions,18
+sfp_top,hold_slack_ns,0.001592
+sfp_top,max_delays_ns,0.943
+sfp_top,period_ns,0.943
+sfp_top,power_mw,225.158
+sfp_top,setup_slack_ns,-0.024645
+sfp_top,timed_endpoints,55394
+sfp_top,wire_length_um,810597

@@ -67,4 +67,21 @@ Flat timing
 
 ``make flat-timing`` timed both levels flat on the sign-off netlists and
 SPEFs (one SPEF per lane instance). Its summary, with the run's report lines,
-is in ``runs/flat_timing.txt``.
+is in ``runs/flat_timing.txt``. Every net was annotated.
+
+=====  ======  ============  ===========  ======
+mode   corner  setup (ps)    hold (ps)    result
+=====  ======  ============  ===========  ======
+func   SS      -24.6         -7.6         FAIL
+shift  SS      +706.4        -7.6         FAIL
+func   FF      +159.3        +1.3         PASS
+shift  FF      +827.0        +1.3         PASS
+=====  ======  ============  ===========  ======
+
+The setup miss is the top's own, as in its sign-off. The hold miss is a
+scan input port of the top's own chains at its first flop. Flat, the port's
+reference is the mean clock arrival over the lanes' registers as well, so
+the port figures differ from the top's own run, which met hold. Paths into,
+out of and inside the lanes keep at least 27 ps of hold and 44.7 ps of setup
+at SS. Without their exception the lanes' scan inputs would miss setup by
+220.8 ps at SS, which is why the functional SDC makes them false paths.
