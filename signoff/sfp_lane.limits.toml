@@ -23,3 +23,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 13377

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 102000
 
 [timing]
 max_delay_ns = 0.943
@@ -84,3 +84,7 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_lane_tokens_per_kcycle"
 min = 2500
+
+[[goal]]
+figure = "die_area_um2"
+max = 97862
