@@ -41,6 +41,8 @@ export SKIP_REPORT_METRICS = 0
 # Timing repair after the tree runs in the POST_CTS hook, with the SDC read
 # again once the tree is built, so that port budgets follow the tree.
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+# Each level's clock plan, read by the scan stitch and the tree's hooks.
+export CLOCK_PLAN = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

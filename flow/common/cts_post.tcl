@@ -5,6 +5,7 @@
 # clocked the memories 200 ps late, so that setup and hold met on no pin.
 global memory_clocks
 set block [ord::get_db_block]
+source $::env(CLOCK_PLAN)
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set memory_count 0
 
@@ -50,14 +51,14 @@ foreach record $memory_clocks {
 }
 
 # DELAYED CLOCK BRANCHES
-# CLOCK_DELAY_NETS pairs a gated clock net with a count of buffers put between
+# The clock plan pairs a gated clock net with a count of buffers put between
 # its clock gate and the branch below it. The tree builder clocks the lane's
 # sum registers, behind their gate, about 30 ps ahead of the select registers
 # that feed them, which takes that much from the margin that R8 keeps for
 # the saturating-sum change.
-if {[env_var_exists_and_non_empty CLOCK_DELAY_NETS]} {
+if {[llength $clock_delay_nets]} {
   set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-  foreach {net_name count} $::env(CLOCK_DELAY_NETS) {
+  foreach {net_name count} $clock_delay_nets {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       utl::error FLW 920 "No clock net $net_name."

@@ -11,8 +11,9 @@ set_wire_rc -clock -layer M5
 global memory_clocks
 set memory_clocks {}
 set block [ord::get_db_block]
+source $::env(CLOCK_PLAN)
 
-foreach entry $::env(MEMORY_CLOCK_PINS) {
+foreach entry $memory_clock_pins {
   lassign [split $entry /] master_name pin_name
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {

@@ -108,7 +108,18 @@ proc ::scan_drop_dangling {net} {
   }
 }
 
+# A flop clocked through no clock gate.
+proc ::scan_ungated {flop} {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # FLOPS BY DOMAIN
+source $::env(CLOCK_PLAN)
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -171,11 +182,24 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     set members [lrange $flops $begin $end]
 
     # A chain must not end on the first stage of a synchronizer, because that
-    # flop may drive nothing but the second stage.
+    # flop may drive nothing but the second stage. With scan_tail_ungated in
+    # the clock plan, the tail is the last such flop of the ungated tree, as
+    # the chain's last flop is a port register.
     set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match *meta* [[lindex $members $index] getName]]} {
-        break
+    set index -1
+    if {$scan_tail_ungated} {
+      for {set index $last} {$index >= 0} {incr index -1} {
+        set candidate [lindex $members $index]
+        if {![string match *meta* [$candidate getName]] && [::scan_ungated $candidate]} {
+          break
+        }
+      }
+    }
+    if {$index < 0} {
+      for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match *meta* [[lindex $members $index] getName]]} {
+          break
+        }
       }
     }
     if {$index < 0} {
@@ -200,7 +224,8 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       ::scan_drop_dangling $old
     }
     $out connect [::scan_output_buffer $block "scan_out\[[expr {$first + $chain}]\]" $previous $tail]
-    utl::info FLW 913 "Scan chain [expr {$first + $chain}] ($clock): [llength $members] flops."
+    utl::info FLW 913 "Scan chain [expr {$first + $chain}] ($clock): [llength $members] flops,\
+      ending on [$tail getName]"
   }
 }
 

@@ -22,12 +22,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # CLOCK TREE
 export FLOW_SDC = $(LEVEL_DIR)/func.sdc
-export MEMORY_CLOCK_PINS = fakeregfile_64x64/rclk fakeregfile_64x64/wclk
 # Flow-only: the sum registers close with this much more setup slack (R8).
 export SUM_REGISTERS = u_acc_rmw.row_sum*
 export SUM_MARGIN_PS = 200
-# The sum registers' clock branch is delayed by two buffers (R8).
-export CLOCK_DELAY_NETS = u_acc_rmw.sum_clk 2
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -36,10 +36,7 @@ export PLACE_DENSITY = 0.40
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
 
 # CLOCK TREE
-# The lanes stay on the tree as macros, which it clocks early by the lane's
-# own insertion delay from its timing views.
 export FLOW_SDC = $(LEVEL_DIR)/func.sdc
-export MEMORY_CLOCK_PINS = fakeram_256x64/clk
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

@@ -1,0 +1,22 @@
+# BALANCED SINKS
+# One tree from clk reaches every register of the top, the registers behind
+# the clock gates included, and the lanes' clock pins as macro sinks. Each
+# lane is clocked early by its own insertion delay, which the tree builder
+# reads from the lane's timing view. pclk has a tree of its own for the APB
+# registers; the two clocks are asynchronous.
+
+# MEMORY CLOCK PINS
+# Off the tree while it is built; each memory is then clocked by a buffer of
+# its own from the leaf of the nearest register on its clock net.
+set memory_clock_pins {fakeram_256x64/clk}
+
+# DELAYED BRANCHES
+set clock_delay_nets {}
+
+# PORT REGISTERS
+# A register that drives a port is judged against the mean clock arrival of
+# all port registers. A chain's last flop drives scan_out, so it is a port
+# register in every mode: each chain ends on a flop of the ungated tree
+# (top_11: four chain ends in the reciprocal unit's gated branch came 55 ps
+# after the mean).
+set scan_tail_ungated 1
