@@ -47,7 +47,7 @@ floorplan_inputs = flow/common.mk@CORNERS flow/common.mk@FLOORPLAN flow/$(1)/con
   flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/func.sdc
 place_inputs = flow/common.mk@PLACEMENT flow/$(1)/config.mk@PLACEMENT \
   flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/vt_share.tcl \
-  flow/common/supply_connect.tcl flow/$(1)/clock.tcl
+  flow/common/supply_connect.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/place.tcl)
 cts_inputs = flow/common.mk@CLOCK\ TREE flow/$(1)/config.mk@CLOCK\ TREE \
   flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/$(1)/func.sdc flow/$(1)/clock.tcl
 route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING $(wildcard flow/$(1)/global_route.tcl)

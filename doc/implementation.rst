@@ -184,12 +184,22 @@ bank row                        4 x 44.44 + 3 x 4.32 = 190.7 um, from x = 45
   are soft placement blockages, so they stay plain: global placement puts no
   logic there, and only the repeaters of wires that cross the lanes (the
   pass-through inputs above all) legalize into their rows.
-* Token slice k and the pass-through stations are placed from their
-  connections: the slice between its engines and lane k's token pins, the
-  stations between the north inputs and the south outputs. The targets check
-  holds each slice's registers under its lane's token pins and both stations
-  in the band. Inclusive regions for them made the global placement diverge
-  (GPL-0305), so they were dropped.
+* The registers that the plan puts at a boundary are fixed there before
+  global placement, and the rest of their unit follows its wires. Each token
+  slice register that drives a lane's token pin stands below that pin, in the
+  four rows under the lanes' 2 um keep-out strip, so that the lane's input
+  budget is spent on the short wire it was priced for. Station 1's registers
+  stand below the pass-through input pins in the next eight rows, so that the
+  input's cycle holds only the wire over the lanes. Placed from their
+  connections alone in ``top_11``, slices 0 and 3 sat 81 and 37 um inward
+  (298 ps of wire at slice 0's pins, most of the slew misses), and station 1
+  sat beside station 2 at the south edge and missed setup from ``pt_in`` by
+  6 ps. Inclusive regions for these units made the global placement diverge
+  (GPL-0305). The targets check holds each slice's registers under its lane's
+  token pins, station 1 below lanes 1 and 2 and station 2 in the band.
+* West and east pins stand on M4 only. On M6 they touched the M6 straps,
+  which reach the die edge. The targets check fails any signal pin that
+  touches or stands within a layer's spacing of a supply shape on its layer.
 
 The grid has M1 and M2 followpin rails, M5 straps of 0.12 um at 5.4 um over
 the band and the banks' M4 rails, M6 straps of 0.288 um at 5.4 um that cross

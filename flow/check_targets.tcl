@@ -347,10 +347,16 @@ if {$level eq "sfp_lane"} {
                            && $y > [$box yMin] - 20.0 * $units && $y < [$box yMin]}] \
       [format "token slice %d under its lane's token pins (%.1f, %.1f um)" $index [::um $x] [::um $y]]
   }
-  foreach station {u_pt_station1. u_pt_station2.} {
-    lassign [::unit_centre $block $station] x y
-    ::target misses [expr {$y < $lane_bottom}] [format "%s in the band (%.1f, %.1f um)" $station [::um $x] [::um $y]]
-  }
+  # Station 1 in the band's north rows below lanes 1 and 2, station 2 in
+  # the band.
+  set lane1 [[$block findInst u_lane1] getBBox]
+  set lane2 [[$block findInst u_lane2] getBBox]
+  lassign [::unit_centre $block u_pt_station1.] x y
+  ::target misses [expr {$x > [$lane1 xMin] && $x < [$lane2 xMax]
+                         && $y > $lane_bottom - 20.0 * $units && $y < $lane_bottom}] \
+    [format "u_pt_station1. below lanes 1 and 2 (%.1f, %.1f um)" [::um $x] [::um $y]]
+  lassign [::unit_centre $block u_pt_station2.] x y
+  ::target misses [expr {$y < $lane_bottom}] [format "u_pt_station2. in the band (%.1f, %.1f um)" [::um $x] [::um $y]]
 
   # VOXEL BANKS
   set banks {}
@@ -375,9 +381,9 @@ if {$level eq "sfp_lane"} {
   }
 
   # TOP PINS
-  ::pin_group misses $block s_axis_vox_* left {M4 M6}
-  ::pin_group misses $block apb_* left {M4 M6}
-  ::pin_group misses $block m_axis_tile_* right {M4 M6}
+  ::pin_group misses $block s_axis_vox_* left M4
+  ::pin_group misses $block apb_* left M4
+  ::pin_group misses $block m_axis_tile_* right M4
   set bus_in [::pin_group misses $block pt_in_* top M7]
   ::pin_group misses $block pt_out_* bottom M7
   ::pin_group misses $block clk bottom M7
@@ -397,6 +403,52 @@ if {$level eq "sfp_lane"} {
       "scan_in\[$index\] reaches lane [expr {$index / 4}] ($state $found)"
   }
 }
+
+# PINS CLEAR OF SUPPLY
+# No signal pin may touch or stand within a layer's spacing of a supply shape
+# on its own layer (top_11: west-edge M6 pins on the M6 straps).
+set supply {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend supply [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set tech [ord::get_db_tech]
+set touching {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr pin_count
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $supply $layer]} {
+        continue
+      }
+      set spacing [[$tech findLayer $layer] getSpacing]
+      foreach shape [dict get $supply $layer] {
+        lassign $shape left bottom right top
+        if {[$box xMin] < $right + $spacing && [$box xMax] > $left - $spacing
+            && [$box yMin] < $top + $spacing && [$box yMax] > $bottom - $spacing} {
+          lappend touching "[$bterm getName] ($layer)"
+          break
+        }
+      }
+    }
+  }
+}
+::target misses [expr {$pin_count > 0 && ![llength $touching]}] \
+  "pins clear of supply shapes ([llength $touching] of $pin_count touch: [lrange $touching 0 4])"
 
 if {[llength $misses]} {
   puts "TARGETS MISSED: [llength $misses] in $level"

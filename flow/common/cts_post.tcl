@@ -90,6 +90,54 @@ if {[llength $clock_delay_nets]} {
   }
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder hangs a few registers on a net that feeds leaf buffers,
+# where they see the trunk's long wire (top_11: 67.5 ps of clock slew at TT
+# on u_vox_load.discarding) and a clock one leaf buffer early. With
+# trunk_sink_buffer in the clock plan, each gets a buffer of that cell beside
+# it, as its neighbours on the leaves have.
+if {[info exists trunk_sink_buffer]} {
+  set trunk_master [[ord::get_db] findMaster $trunk_sink_buffer]
+  set trunk_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst_name [[$iterm getInst] getName]
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(clkbuf|delaybuf)_} $inst_name]} {
+        incr buffers
+      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master_name]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers} {
+      continue
+    }
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $trunk_master "trunk_sink_buffer_$trunk_count"]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block "trunk_sink_$trunk_count"]
+      $leaf setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $leaf
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      incr trunk_count
+    }
+  }
+  utl::info FLW 921 "$trunk_count registers on trunk clock nets buffered."
+}
+
 # TIMING WITH THE TREE
 # The flow's SDC_FILE is gone by this step, so the SDC comes by FLOW_SDC.
 set ::clock_tree_built 1

@@ -13,6 +13,11 @@ set memory_clock_pins {fakeram_256x64/clk}
 # DELAYED BRANCHES
 set clock_delay_nets {}
 
+# REGISTERS ON TRUNK NETS
+# Each register that the tree builder hangs on a net feeding leaf buffers
+# gets a buffer of its own, which is the leaf buffers' cell.
+set trunk_sink_buffer BUFx8_ASAP7_75t_L
+
 # PORT REGISTERS
 # A register that drives a port is judged against the mean clock arrival of
 # all port registers. A chain's last flop drives scan_out, so it is a port

@@ -27,10 +27,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
-export IO_PLACER_H = M4 M6
+# West and east pins stay on M4, clear of the M6 supply straps that reach
+# the die edge (top_11: shorts of M6 pins on the straps).
+export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+# Repair aims 20% under the slew limit, because the extracted wires across
+# the band read slower than repair at global route estimated them (top_11:
+# 164 pins over 0.32 ns at SS after routing, worst 0.517 ns).
+export SLEW_MARGIN = 20
 # Port buffers and repeaters of the wires over the lanes start above a lane
 # and need up to 45 um sideways and 170 um down to reach a legal row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
