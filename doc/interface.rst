@@ -63,7 +63,7 @@ Tile stream
 ~~~~~~~~~~~
 
 * One tile of 256 beats per pass, in pass order. ``tuser`` carries the lanes'
-  spare status bits, which are 0.
+  spare status bits, which are 0 (see Saturating sums for the ECO'd design).
 * Back-pressure holds the tile in the lanes. Tokens of the next pass then wait
   too; nothing is lost.
 * While ``tvalid`` is low, ``tdata``, ``tlast`` and ``tuser`` hold their last
@@ -204,7 +204,7 @@ port            dir   width  use
 ``drn_valid``   out   1
 ``drn_ready``   in    1
 ``drn_data``    out   64     two column sums
-``drn_spare``   out   1      0
+``drn_spare``   out   1      0; the tile's overflow flag from the ECO on
 ``scan_en``     in    1
 ``scan_in``     in    4
 ``scan_out``    out   4
@@ -215,3 +215,91 @@ high. It lowers ``tok_ready`` on an end-of-tile token and raises it when the
 drain has written every row back to zero. It starts the drain once every
 earlier token has reached its memories, and offers its 256 drain beats on
 ``drn_valid`` and ``drn_ready``.
+
+Saturating sums
+---------------
+
+From the saturating-sum ECO on, each lane clamps its sums at the signed
+32-bit limits and keeps one overflow flag (specification, Saturating sums).
+The lane's ports and the top's ports and registers then behave as below.
+Everything not named here is unchanged, and the top's RTL is the same.
+
+Lane flag and ``drn_spare``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's tile runs from the first token it takes after its last drain (or
+after reset) to its end-of-tile token.
+
+* The first add of the tile that clamps sets the flag, and it stays set for
+  the rest of the tile.
+* All 256 drain beats of that tile carry the flag on ``drn_spare``. The lane
+  takes no token from the end-of-tile token until its drain ends, so every
+  beat carries the same value, the flag as it stood when the drain started.
+  A tile without a clamp drains with ``drn_spare`` 0 on every beat.
+* ``drn_spare`` is registered with ``drn_data`` and belongs to the beat under
+  ``drn_valid``. It changes only when a beat is loaded, so a last beat that
+  waits on ``drn_ready`` after the drain has ended keeps its flag, and the
+  pin holds its value while ``drn_valid`` is low.
+* The flag clears when the drain has written the tile's last row back to
+  zero, so the next tile starts with a clear flag as it starts with zero sums.
+* The lane's reset clears the flag, and ``drn_spare`` is 0 from the second
+  ``clk`` edge with ``rst_n`` low.
+
+Tile stream and ``LANE_STATUS``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``tuser[k]`` of a tile beat is lane ``k``'s ``drn_spare`` of the beat in
+  ``tdata[64k+63 : 64k]``. It is therefore 1 on all 256 beats of a tile in
+  which lane ``k`` clamped, and 0 on all beats of a tile in which it did not.
+  The four bits are independent.
+* ``LANE_STATUS`` bit ``k`` (``EVENTS`` bit ``4+k``) is set when the collector
+  joins a beat with lane ``k``'s spare bit into the tile stream. The collector
+  holds at most two joined beats, so beat ``n`` is joined after beat ``n-2``
+  and before beat ``n`` is taken at the port. The bit reaches ``EVENTS``
+  through the status handshake with the other events, so a tile sets it no
+  later than that tile's ``PASS_DONE``.
+* The bit is sticky over tiles and passes. Software clears it by writing 1
+  to it (W1C), and reads have no side effect. Later beats of a flagged tile
+  set it again after such a write.
+* ``irq`` is high while the bit and its ``IRQ_EN`` bit are both set.
+
+Resets with a flag set
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =========================================================
+reset               effect on the flag and its status
+==================  =========================================================
+``rst_n`` alone     Every lane's flag is cleared with its sums, and the tile
+                    in the lanes is lost with its remaining beats. ``tuser``
+                    is cleared with ``tvalid`` and ``tlast``. ``LANE_STATUS``
+                    bits already in ``EVENTS`` are kept. A bit is in
+                    ``EVENTS`` if a beat that sets it was taken on the tile
+                    stream at least 10 ``pclk`` cycles before ``rst_n``
+                    falls, and may be lost if it was taken later. A pass
+                    run again after the reset flags only its own clamps.
+``presetn`` alone   The lanes keep their flags and sums, and tiles leave
+                    with ``tuser`` as above. ``EVENTS`` is cleared with
+                    ``LANE_STATUS``. Bit ``k`` is set again if at least three
+                    beats with ``tuser[k]`` set are taken on the tile stream
+                    after ``presetn`` rises. It stays clear if every such
+                    beat was taken at least 10 ``pclk`` cycles before
+                    ``presetn`` fell, and may be either in between.
+both                Flags, sums and ``EVENTS`` are cleared.
+==================  =========================================================
+
+Where requests meet on a sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==================================
+case                                           outcome
+=============================================  ==================================
+tokens from different engines on one row and   the lane adds in the order its
+column whose sums reach a limit                token port accepts them; the order
+                                               is free, and the clamped sums and
+                                               the flag are those of that order
+a token of the other sign meets a clamped sum  the sum continues from the limit
+``EVENTS`` write of 1 to ``LANE_STATUS[k]``    the bit clears, then is set again
+while beats of a tile flagged in lane ``k``    by the beats still to be joined
+are still being joined
+=============================================  ==================================
+

@@ -62,7 +62,8 @@ voxel value        s16      signed integer
 ``fall_inv``
 ``factor``         s32      value x axial weight x amplitude, 8 fraction bits
                             of row length
-column sum         s32      two's complement, wraps on overflow
+column sum         s32      two's complement, wraps on overflow (clamps
+                            from the saturating-sum ECO on)
 =================  =======  ===================================================
 
 Geometry and rounding
@@ -212,11 +213,46 @@ of kind 2 and 3.
 
 Drain link. Row ``r`` leaves as four beats ``q`` = 0 to 3, rows in order.
 Beat ``q`` carries lane column ``2q`` in bits 31:0 and ``2q+1`` in bits 63:32.
-``drn_spare`` is 0.
+``drn_spare`` is 0 (the lane's overflow flag from the saturating-sum ECO on).
 
 Tile stream. Beat ``n`` (0 to 255) carries row ``n >> 2`` and, for lane ``k``
 and half ``h``, column ``8k + 2*(n & 3) + h`` in ``tdata[64k+32h+31 : 64k+32h]``.
 ``tlast`` marks beat 255 and ``tuser[k]`` is lane ``k``'s ``drn_spare``.
+
+Saturating sums
+---------------
+
+From the saturating-sum ECO on, the lanes clamp their sums instead of
+wrapping them. The change is made in the lane, in all four instances, and it
+replaces the last line of the lane arithmetic above. The rest of this note
+holds for both designs. Every add of an accumulate token into a lane column
+becomes::
+
+    s = sum[row][c] + p(c)
+    sum[row][c] = sat(s, -2^31, 2^31 - 1)               for 0 <= c <= 7
+
+An add clamps when ``s`` lies outside that range. The stored limit is then an
+ordinary sum, and a later token of the other sign moves it back inside the
+range from the limit: ``2^31 - 1`` plus ``-20`` gives ``2^31 - 21``, whatever
+the sum would have been without the clamp.
+
+Each lane keeps one overflow flag. Any add of a tile that clamps, in any row
+and column of the lane, sets it, and it is returned with that tile on
+``drn_spare`` and ``tuser``. Which beats carry it, when it clears and how the
+top keeps it are given in the interface note (Speyeria-PRJ interface,
+Saturating sums).
+
+Order of adds. A wrapped sum does not depend on the order of its adds, but a
+clamped one does. A lane receives tokens from its own engine and from lower
+engines whose footprints reach into it. Tokens of one engine arrive in issue
+order (Tokens, above), and the interleaving of engines at a lane is free. The
+lane adds in the order in which its token port accepts the tokens, and the
+clamped sums and the flag are those of that order. They do not depend on the
+order when a lane takes tokens from one engine only, or when each sum of the
+lane either has addends of one sign (it then ends at the exact sum clamped
+once, and the flag shows whether that sum left the range) or has positive
+addends that together stay below ``2^31`` and negative ones that together
+stay at or above ``-2^31`` (no order clamps).
 
 Voxel memory
 ------------

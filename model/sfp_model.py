@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import argparse
+import collections
 import os
 import re
 
@@ -13,6 +15,9 @@ REGISTERS = ("T0", "TX", "TY", "D0", "DX", "DY", "Z0", "V0", "ZP", "AMP")
 
 TAU_LOW = -24576
 TAU_HIGH = 32767
+
+SUM_LOW = -(1 << 31)
+SUM_HIGH = (1 << 31) - 1
 
 
 def read_cols():
@@ -147,15 +152,127 @@ def scaled(factor_value, v):
     return (factor_value * v + (1 << 15)) >> 16
 
 
+# SATURATING SUMS
+# A clamped sum depends on the order of its adds, so this mode deals the
+# tokens as the engines issue them and adds them in the order that each lane
+# accepts them. Tokens of one engine keep their issue order in every lane.
+def visit(n):
+    """Voxel column (i, j) that fp_gen deals n-th, by the interleaved bit reversal."""
+    i = j = 0
+    for m in range(4):
+        i |= ((n >> (2 * m)) & 1) << (3 - m)
+        j |= ((n >> (2 * m + 1)) & 1) << (3 - m)
+    return i, j
+
+
+class Token:
+    __slots__ = ("row", "first_col", "last_col", "lanes", "factor", "values")
+
+    def __init__(self, fp, row, first_col, factor_value, values, cols):
+        self.row = row
+        self.first_col = first_col
+        self.last_col = min(first_col + cols - 1, fp.col_hi)
+        self.lanes = Pass.lanes_of(first_col, fp.col_hi, cols)
+        self.factor = factor_value
+        self.values = values
+
+    def addends(self, lane):
+        """p of every lane column that the token covers in this lane."""
+        return {c - LANE_COLS * lane: scaled(self.factor, self.values[c])
+                for c in range(self.first_col, self.last_col + 1) if c // LANE_COLS == lane}
+
+
+def engine_tokens(regs, brick, cols):
+    """Accumulate tokens of each engine in issue order."""
+    amp = signed_register(regs, "AMP")
+    streams = [[] for _ in range(LANES)]
+    for n in range(BRICK * BRICK):
+        fp = footprint(regs, *visit(n))
+        if not fp.in_tile:
+            continue
+        values = column_values(fp)
+        engine = fp.col_lo // LANE_COLS
+        for z in range(BRICK):
+            value = brick[fp.i][fp.j][z]
+            for row, weight in voxel_rows(fp, z):
+                f = factor(value, weight, amp)
+                for first in range(fp.col_lo, fp.col_hi + 1, cols):
+                    streams[engine].append(Token(fp, row, first, f, values, cols))
+    return streams
+
+
+def engine_turns(streams):
+    """One accepted order of a lane: the engines with tokens left, one token each in turn."""
+    order = []
+    heads = [0] * len(streams)
+    total = sum(len(stream) for stream in streams)
+    while len(order) < total:
+        for engine, stream in enumerate(streams):
+            if heads[engine] < len(stream):
+                order.append(stream[heads[engine]])
+                heads[engine] += 1
+    return order
+
+
+def clamped_add(total, addend):
+    """Saturating add of one column sum; returns the sum and whether it clamped."""
+    exact = total + addend
+    return sat(exact, SUM_LOW, SUM_HIGH), not SUM_LOW <= exact <= SUM_HIGH
+
+
+def accumulate(adds):
+    """Sums of one lane from zero and its flag, from (row, {column: addend}) in accepted order."""
+    sums = [[0] * LANE_COLS for _ in range(TILE_ROWS)]
+    flag = False
+    for row, addends in adds:
+        for column, addend in addends.items():
+            sums[row][column], clamped = clamped_add(sums[row][column], addend)
+            flag |= clamped
+    return sums, flag
+
+
+def order_free(streams, lane):
+    """True when every accepted order of the lane gives the same sums and flag.
+
+    That holds for one engine, and for a sum whose addends share one sign
+    (it ends at the exact sum clamped once) or whose positive and negative
+    addends each stay inside the range (it never clamps).
+    """
+    if sum(1 for stream in streams if stream) <= 1:
+        return True
+    positive = collections.defaultdict(int)
+    negative = collections.defaultdict(int)
+    for stream in streams:
+        for token in stream:
+            for column, addend in token.addends(lane).items():
+                if addend > 0:
+                    positive[token.row, column] += addend
+                elif addend < 0:
+                    negative[token.row, column] += addend
+    for key in set(positive) & set(negative):
+        if positive[key] > SUM_HIGH or negative[key] < SUM_LOW:
+            return False
+    return True
+
+
+def lane_status(results):
+    """LANE_STATUS in EVENTS after the tiles of these passes have left, from a clear."""
+    status = 0
+    for result in results:
+        status |= result.lane_flags
+    return status
+
+
 # PASS
 # The tile is the sum of p(c) over every tile column of every footprint. It is
 # never formed by dealing columns into tokens, so a fault in the dealing can't
 # hide behind the same fault here. Only the lane acceptance count, which
-# depends on COLS, follows the tokens.
+# depends on COLS, follows the tokens. The saturating mode deals the tokens,
+# and its unclamped sums must equal this tile.
 class Pass:
     """Everything the bench checks about one pass."""
 
-    def __init__(self, regs, brick, cols):
+    def __init__(self, regs, brick, cols, saturating=False, order=engine_turns):
         self.regs = dict(regs)
         amp = signed_register(regs, "AMP")
         sums = [[0] * TILE_COLS for _ in range(TILE_ROWS)]
@@ -184,7 +301,40 @@ class Pass:
                             self.lane_acceptances[k] += 1
         self.acceptances = sum(self.lane_acceptances)
         self.wrapped = any(not -(1 << 31) <= s < 1 << 31 for row in sums for s in row)
+        self.exact = sums
+        self.lane_flags = 0
+        self.order_free = [True] * LANES
+        if saturating:
+            sums = self.saturate(brick, cols, order)
         self.sums = [[s & 0xFFFFFFFF for s in row] for row in sums]
+
+    def saturate(self, brick, cols, order):
+        """Clamped tile in the order given for each lane; sets lane_flags and order_free.
+
+        order maps the lane's tokens from each engine, in issue order, to the
+        order in which the lane accepts them.
+        """
+        streams = engine_tokens(self.regs, brick, cols)
+        sums = [[0] * TILE_COLS for _ in range(TILE_ROWS)]
+        unclamped = [[0] * TILE_COLS for _ in range(TILE_ROWS)]
+        for k in range(LANES):
+            lane_streams = [[t for t in stream if k in t.lanes] for stream in streams]
+            accepted = order(lane_streams)
+            engine_of = {id(t): e for e, stream in enumerate(lane_streams) for t in stream}
+            assert len(accepted) == len(engine_of), "an order must take every token once"
+            for engine, stream in enumerate(lane_streams):
+                assert [t for t in accepted if engine_of[id(t)] == engine] == stream, \
+                    "an order must keep each engine's issue order"
+            lane_sums, flag = accumulate((t.row, t.addends(k)) for t in accepted)
+            for token in accepted:
+                for column, addend in token.addends(k).items():
+                    unclamped[token.row][LANE_COLS * k + column] += addend
+            for row in range(TILE_ROWS):
+                sums[row][LANE_COLS * k:LANE_COLS * (k + 1)] = lane_sums[row]
+            self.lane_flags |= int(flag) << k
+            self.order_free[k] = order_free(lane_streams, k)
+        assert unclamped == self.exact, "dealt tokens do not add up to the tile"
+        return sums
 
     @staticmethod
     def lanes_of(first, col_hi, cols):
@@ -234,12 +384,80 @@ def column_rows(fp, cols):
     return rows
 
 
+# SATURATING SELF-CHECK
+def check_saturating(cols):
+    """Hand-worked clamps, then the edges passes whose sums leave the range."""
+    import make_cases
+
+    sums, flag = accumulate([(5, {0: SUM_HIGH - 5}), (5, {0: 10}), (5, {0: -20})])
+    assert sums[5][0] == SUM_HIGH - 20 and flag
+    sums, flag = accumulate([(9, {7: SUM_LOW + 5}), (9, {7: -10}), (9, {7: 7})])
+    assert sums[9][7] == SUM_LOW + 7 and flag
+    sums, flag = accumulate([(0, {3: 1000}), (0, {3: -3000}), (0, {3: 500})])
+    assert sums[0][3] == -1500 and not flag
+    sums, flag = accumulate([(0, {0: SUM_HIGH}), (0, {0: 10}), (0, {0: -10})])
+    assert sums[0][0] == SUM_HIGH - 10 and flag
+    sums, flag = accumulate([(0, {0: -10}), (0, {0: SUM_HIGH}), (0, {0: 10})])
+    assert sums[0][0] == SUM_HIGH and not flag
+
+    bricks, passes = make_cases.edges()
+    results = []
+    for index in (0, 12, 13):
+        brick, regs = passes[index]
+        frozen = Pass(regs, bricks[brick], cols)
+        result = Pass(regs, bricks[brick], cols, saturating=True)
+        assert all(result.order_free)
+        flags = 0
+        for row in range(TILE_ROWS):
+            for column in range(TILE_COLS):
+                exact = result.exact[row][column]
+                assert result.sums[row][column] == sat(exact, SUM_LOW, SUM_HIGH) & 0xFFFFFFFF
+                if exact != sat(exact, SUM_LOW, SUM_HIGH):
+                    flags |= 1 << (column // LANE_COLS)
+        assert result.lane_flags == flags
+        assert (result.sums == frozen.sums) == (flags == 0)
+        results.append(result)
+        print(f"edges pass {index:2d}: lane flags {result.lane_flags:04b}")
+    assert lane_status(results) == results[1].lane_flags | results[2].lane_flags
+
+    # Lane 1 takes tokens from engines 0 and 1 here, and a sum that one order
+    # clamps at the upper limit ends back inside the range in another.
+    def engine_by_engine(streams):
+        return [token for stream in streams for token in stream]
+
+    def engines_reversed(streams):
+        return engine_by_engine(streams[::-1])
+
+    split = [[[32767 if z < 8 else -32768 for z in range(BRICK)] for _ in range(BRICK)]
+             for _ in range(BRICK)]
+    regs = passes[12][1]
+    first = Pass(regs, split, cols, saturating=True, order=engine_by_engine)
+    second = Pass(regs, split, cols, saturating=True, order=engines_reversed)
+    assert not first.order_free[1]
+    moved = [(row, column) for row in range(TILE_ROWS) for column in range(TILE_COLS)
+             if first.sums[row][column] != second.sums[row][column]]
+    assert moved and all(column // LANE_COLS == 1 for _, column in moved)
+    row, column = moved[0]
+    assert first.exact[row][column] > SUM_HIGH
+    assert max(first.sums[row][column], second.sums[row][column]) == SUM_HIGH
+    print(f"z-split brick: lane flags {first.lane_flags:04b}, {len(moved)} sums depend on the order")
+    print(f"saturating mode checked, LANE_STATUS {lane_status(results):04b}")
+
+
 def main():
     import sys
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import geometry
 
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="check the saturating mode and stop")
+    args = parser.parse_args()
+
     cols = read_cols()
+    if args.check:
+        check_saturating(cols)
+        return
+
     brick = [[[1000] * BRICK for _ in range(BRICK)] for _ in range(BRICK)]
     total = 0
     for _, angle in geometry.workload_views():
