@@ -33,7 +33,7 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
   final-top reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
-  signoff sum-paths-lane-final power-sources lane-views
+  signoff sum-paths-lane-final power-sources lane-views eco-sources
 all: place-lane place-top
 
 # STAGE KEYS
@@ -50,7 +50,8 @@ place_inputs = flow/common.mk@PLACEMENT flow/$(1)/config.mk@PLACEMENT \
   flow/common/supply_connect.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/place.tcl)
 cts_inputs = flow/common.mk@CLOCK\ TREE flow/$(1)/config.mk@CLOCK\ TREE \
   flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/$(1)/func.sdc flow/$(1)/clock.tcl
-route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING $(wildcard flow/$(1)/global_route.tcl)
+route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING $(wildcard flow/$(1)/global_route.tcl) \
+  $(if $(shell grep -l route_repair flow/$(1)/config.mk),flow/common/route_repair.tcl)
 final_inputs = flow/common.mk@LAYOUT flow/$(1)/config.mk@LAYOUT
 
 define level_rules
@@ -173,6 +174,23 @@ sum-paths-lane-final: build/sfp_lane/final.done flow/common/sum_paths.tcl
 	$(call orfs,sfp_lane) run SUM_STAGE=6_final SUM_MARGIN_PS=200 \
 	  SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths_final
+
+# SATURATING-SUM ECO SOURCES
+# The frozen RTL and bench stay as they are. The ECO's RTL and bench patches
+# are applied to copies under build/eco, with design files that name them.
+eco = build/eco
+eco-sources: $(eco)/sources.done
+$(eco)/sources.done: eco/saturate.patch $(wildcard eco/saturate_tb.patch) designs/sfp_lane.json \
+  designs/sfp_top.json $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(eco)/rtl $(eco)/tb
+	mkdir -p $(eco)
+	cp -r rtl tb $(eco)/
+	patch -p1 -d $(eco) < eco/saturate.patch
+	if [ -f eco/saturate_tb.patch ]; then patch -p1 -d $(eco) < eco/saturate_tb.patch; fi
+	for level in sfp_lane sfp_top; do \
+	  sed -e 's|"rtl/|"$(eco)/rtl/|' -e 's|"tb/|"$(eco)/tb/|' designs/$$level.json > $(eco)/$$level.json; \
+	done
+	touch $@
 
 # SATURATING-SUM TRIAL
 # The lane through placement on a patched copy of the RTL, with the lane's own
