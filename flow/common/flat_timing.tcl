@@ -120,7 +120,81 @@ set status [catch {
     set ::clock_tree_built 1
   }
   set sdc [require $::env(FLAT_SDC)]
-  logged $reports/sdc.log { source $sdc }
+
+  # The SDC budgets every port against at_mean_arrival, which averages the
+  # clock over all_registers. The top's own sign-off sees the lanes and the
+  # memories as macros and leaves them out, while here the lanes' registers
+  # would pull the mean toward their own latency. They are dropped from
+  # all_registers while the SDC is read, so that every port is budgeted
+  # against the same mean as in sign-off.
+  set memory_cells [lmap lib $::env(FLAT_MEMORIES) { file rootname [file tail $lib] }]
+  rename ::sta::all_registers ::sta::all_registers_flat
+  proc ::sta::all_registers {args} {
+    upvar #0 lane_names lanes memory_cells memories
+    if {"-clock_pins" ni $args} {
+      error "all_registers $args is not restricted to the top's registers"
+    }
+    set kept {}
+    foreach pin [all_registers_flat {*}$args] {
+      if {[[[$pin instance] cell] name] in $memories} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set inside 0
+      foreach lane $lanes {
+        if {[string match $lane/* $name]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend kept $pin
+      }
+    }
+    return $kept
+  }
+  set arrivals {}
+  set sdc_status [catch {
+    logged $reports/sdc.log {
+      source $sdc
+      foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        dict set arrivals $clock [mean_clock_arrival $clock]
+      }
+    }
+  } message]
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_flat ::sta::all_registers
+  if {$sdc_status} {
+    error $message
+  }
+
+  # PORT REFERENCE
+  # The mean must match the top's own sign-off figure for this mode and
+  # corner to within 0.5 ps. It is not exact, because the tree sees the
+  # lanes' own clock nets here and the macro's Liberty pin in sign-off.
+  if {$ideal_clocks} {
+    set arrivals {}
+  }
+  set signoff_report [require $::env(FLAT_TOP_DIR)/report.json]
+  set channel [open $signoff_report]
+  set signoff_text [read $channel]
+  close $channel
+  set channel [open $reports/arrival.txt w]
+  puts $channel [format "%-6s %12s %12s  %s" clock "flat (ps)" "sign-off (ps)" "reference register"]
+  dict for {clock mean} $arrivals {
+    set key clock_arrival_${clock}_${mode}_${corner}_ns
+    if {![regexp "\"$key\":\\s*(\[-+0-9.eE\]+)" $signoff_text -> signoff_mean]} {
+      error "$key missing from $signoff_report"
+    }
+    set signoff_mean [expr {$signoff_mean * 1000.0}]
+    set reference [lmap entry [array names ::clock_arrival::chosen $clock,*] { string range $entry [string length $clock,] end }]
+    puts $channel [format "%-6s %12.1f %12.1f  %s" $clock $mean $signoff_mean [join $reference]]
+    lappend notes [format "%s mean %.1f ps" $clock $mean]
+    if {abs($mean - $signoff_mean) > 0.5} {
+      lappend failures [format "%s mean arrival %.1f ps, %.1f ps in sign-off" $clock $mean $signoff_mean]
+    }
+  }
+  close $channel
 
   # The lane's memories have a typical view only. The top's SDC derates its
   # own memories alone, so the lane's 10% is set here.
@@ -133,9 +207,9 @@ set status [catch {
   }
 
   # ANNOTATION
-  # A driver whose net has no load has nothing to annotate (the unused low
-  # APB address bits, for one). Those are listed apart, and every other
-  # unannotated or partly annotated driver fails.
+  # A driver whose net has no load has nothing to annotate. Those are listed
+  # apart by kind, and every other unannotated or partly annotated driver
+  # fails.
   report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
   set channel [open $reports/annotation.rpt]
   set found {}
@@ -175,14 +249,34 @@ set status [catch {
       lappend unloaded $name
     }
   }
-  set channel [open $reports/unloaded.rpt w]
-  puts $channel [join $unloaded \n]
-  close $channel
   if {$unannotated} {
     lappend failures "$unannotated loaded nets without parasitics"
   }
-  if {[llength $unloaded]} {
-    lappend notes "[llength $unloaded] drivers without load"
+
+  # UNLOADED DRIVERS
+  # Clock tree synthesis adds dummy loads to balance leaf nets. Their only
+  # input is on the clock and their output is left open.
+  set kinds {}
+  set channel [open $reports/unloaded.rpt w]
+  foreach name $unloaded {
+    set pin [sta::find_pin $name]
+    if {[$pin is_top_level_port]} {
+      set kind "input port"
+    } else {
+      set inputs [get_pins -of_objects [$pin instance] -filter "direction == input"]
+      set clocked [lmap input $inputs { sta::is_clock $input }]
+      if {[llength $inputs] && [$pin net] eq "NULL" && 0 ni $clocked} {
+        set kind "clock dummy load"
+      } else {
+        set kind other
+      }
+    }
+    dict incr kinds $kind
+    puts $channel "$kind\t$name"
+  }
+  close $channel
+  dict for {kind count} $kinds {
+    lappend notes "$count unloaded ($kind)"
   }
 
   # LANE SCAN INPUTS
