@@ -23,8 +23,11 @@ top        370.224 x 264.33        (0, 0.54) to            1.40 : 1  M1 to M7
 The lane blocks M1 to M5 over its whole outline in its abstract LEF and
 leaves M6 and M7 to the top. Its supply pins are its VDD and VSS straps on
 M5, 0.12 um wide at a 4.32 um pitch, which the top joins from its M6 straps.
-The lanes stand R0, in a row against the top's north core edge, at x = 5.4,
-97.956, 190.512 and 283.068 um, so the channels between them are 10.8 um wide.
+The lanes stand R0, in a row against the top's north core edge, with their
+lower left corners at x = 5.376, 97.92, 190.464 and 283.008 um and y = 100.17
+um, as placed in ``top_11``. Each x is rounded down to the 48 nm M5 pitch, so
+that the lanes' M5 pins stand on the top's tracks, and the channels between
+them are 10.788 um wide.
 
 Pin sides
 ---------
