@@ -33,7 +33,7 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
   final-top reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
-  signoff sum-paths-lane-final power-sources lane-views eco-sources
+  signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread
 all: place-lane place-top
 
 # STAGE KEYS
@@ -175,6 +175,27 @@ sum-paths-lane-final: build/sfp_lane/final.done flow/common/sum_paths.tcl
 	  SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths_final
 
+# TOP IR DROP WITH THE LANE LOAD IN PLACE
+# The top's sign-off analysis puts each lane's power on one row across the
+# lane's middle. This reruns the top's static analysis with each lane's power
+# where the lane's own power table puts it. Needs a sign-off run of both
+# levels.
+ir_spread_dir = build/ir_spread
+ir-spread: flow/common/ir_spread.tcl
+	mkdir -p $(ir_spread_dir)
+	IR_ODB=build/sfp_top/results/6_final.odb \
+	IR_POWER=build/signoff/sfp_top/power/instances.tsv \
+	IR_LIMITS=signoff/sfp_top.limits.toml \
+	IR_LANE_ODB=build/sfp_lane/results/6_final.odb \
+	IR_LANE_POWER=build/signoff/sfp_lane/power/instances.tsv \
+	IR_LANE_LIMITS=signoff/sfp_lane.limits.toml \
+	IR_LANE_REPORT=build/signoff/sfp_lane/report.json \
+	IR_SOURCES=signoff/sfp_top.toml \
+	IR_OHMS=build/signoff/sfp_top/ir/VDD.tcl \
+	IR_OUT=$(ir_spread_dir) \
+	openroad -no_splash -exit flow/common/ir_spread.tcl > $(ir_spread_dir)/ir_spread.log 2>&1; \
+	status=$$?; cat $(ir_spread_dir)/ir_spread.log; exit $$status
+
 # SATURATING-SUM ECO SOURCES
 # The frozen RTL and bench stay as they are. The ECO's RTL and bench patches
 # are applied to copies under build/eco, with design files that name them.
@@ -297,7 +318,7 @@ signoff:
 	signoff run signoff/sfp_lane.toml || status=1; \
 	signoff run signoff/sfp_top.toml || status=1; \
 	for check in reset-x scan-shift flat-timing final-targets-sfp_lane final-targets-sfp_top \
-	    sum-paths-lane-final; do \
+	    sum-paths-lane-final ir-spread; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
