@@ -200,6 +200,15 @@ ir-spread: flow/common/ir_spread.tcl
 # The frozen RTL and bench stay as they are. The ECO's RTL and bench patches
 # are applied to copies under build/eco, with design files that name them.
 eco = build/eco
+define eco_bench
+import json, sys
+design = json.load(sys.stdin)
+design["bench"]["data"].append("tests/cases_saturate")
+design["bench"]["plusargs"] += ["+test=sat_" + name for name in
+    ("limits", "order", "lanes", "sticky", "backpressure", "rst_core", "rst_apb")]
+json.dump(design, sys.stdout, indent=2)
+endef
+export eco_bench
 eco-sources: $(eco)/sources.done
 $(eco)/sources.done: eco/saturate.patch $(wildcard eco/saturate_tb.patch) designs/sfp_lane.json \
   designs/sfp_top.json $(wildcard rtl/*.sv tb/*.sv)
@@ -209,7 +218,8 @@ $(eco)/sources.done: eco/saturate.patch $(wildcard eco/saturate_tb.patch) design
 	patch -p1 -d $(eco) < eco/saturate.patch
 	if [ -f eco/saturate_tb.patch ]; then patch -p1 -d $(eco) < eco/saturate_tb.patch; fi
 	for level in sfp_lane sfp_top; do \
-	  sed -e 's|"rtl/|"$(eco)/rtl/|' -e 's|"tb/|"$(eco)/tb/|' designs/$$level.json > $(eco)/$$level.json; \
+	  sed -e 's|"rtl/|"$(eco)/rtl/|' -e 's|"tb/|"$(eco)/tb/|' designs/$$level.json | \
+	    python3 -c "$$eco_bench" > $(eco)/$$level.json; \
 	done
 	touch $@
 
