@@ -150,3 +150,144 @@ Second review
      - From a ``CMD`` write until the core's copy, geometry and ``CMD``
        writes get ``pslverr`` and change nothing; ``PENDING`` shows it.
      - ``apb``: geometry write while pending
+   * - S5
+     - high
+     - The top's static IR analysis gives each lane one node per supply net,
+       tied to the middle of each of its full-height M5 pins, so a lane's
+       39.1 mW enters the grid on one row across the lane. The drop it reads
+       (4.19% VDD, 6.00% VSS on ``top_11``) is not the drop of the lanes'
+       real load.
+     - The sign-off row stays open as a fault of the analysis, and our own
+       check (``make ir-spread``) reruns the top's analysis with each lane's
+       power where the lane's own power table puts it. That check found the
+       real fault: the lane's memory column draws 28.2 of its 39.1 mW under
+       one M7 pair, and the top's share read 3.51%. The top grid gets M7
+       straps over each lane's memory column.
+     - ``make ir-spread`` on the routed top (implementation notes, Power
+       grid)
+   * - S6
+     - medium
+     - Token order between engines is free, so two tokens of one row from
+       different engines reach a lane in either order. With saturating sums
+       the clamped result and the flag depend on that order, and a model that
+       replays tokens in engine order can disagree with a correct lane.
+     - The specification states that the clamped sums and the flag follow
+       the order in which each lane's token port accepts its tokens. The
+       model adds in a given accepted order, and the bench records each
+       lane's accepted order and replays it.
+     - ``sat_order`` and ``sat_limits`` on the patched bench
+
+Saturating-sum ECO
+------------------
+
+The ECO plan (ECO note) was read by a reviewer who had only the
+requirements and the plan, and who worked the cases below through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The patched and frozen netlists come from separate flat syntheses, so
+       no combinational cell shares a name and a plain netlist difference
+       covers every gate of the accumulator, not the few hundred the change
+       adds.
+     - The ECO script replaces only the fan-in cones of the endpoints that
+       the change touches (sum registers, memory write data, flag, spare
+       bit), counts the cells it adds and removes, and the ECO's sign-off
+       proves the result equal to the patched RTL.
+     - lane ECO run and its sign-off (``equiv``, ``rtl``); still to come
+   * - E2
+     - medium
+     - If the flag clears before the last drain beat has loaded its spare
+       bit, beats 253 to 255 leave with the bit low, and a stall of the last
+       beat on ``drn_ready`` shows the live flag.
+     - The flag clears on the edge after beat 255 is loaded, and
+       ``drn_spare`` comes from a spare register loaded with each beat.
+       Note that in this collector the last beat waits after the drain ends
+       only with beat 251 at the port, so the bench requires that stop.
+     - ``sat_backpressure``
+   * - E3
+     - medium
+     - A flag on a gated branch that is off at the end of the drain never
+       clears, and a spare register on a leaf other than ``drn_data``'s
+       fails the port-register skew.
+     - The flag is on the ungated clock, the spare register on the beat
+       registers' gated branch. The ECO script hangs each new flop on the
+       leaf of its counterpart.
+     - ``sat_sticky``; lane ECO sign-off (``clocks``), still to come
+   * - E4
+     - medium
+     - The plan has a fallback only for the flag's path. A clamp path that
+       misses after the ECO's repair has no next step.
+     - The ECO note lists the attempts in order: upsize and clone the
+       select driver, a lookahead carry into bit 31 for the overflow, and a
+       fresh placement of the accumulator's cells beside the memories.
+     - routed setup into ``u_acc_rmw`` at SS; still to come
+   * - E5
+     - medium
+     - A core reset that comes before the first clamp passes even with a
+       flag that ignores the reset.
+     - The flag has a synchronous reset, and the test resets after the lane
+       has taken its first clamping token.
+     - ``sat_rst_core``
+   * - E6
+     - medium
+     - The APB reset alone during a flagged drain, the bound after which a
+       status bit stays clear, and both resets together have no test.
+     - Tests added for each.
+     - ``sat_rst_apb``
+   * - E7
+     - medium
+     - No test puts a clamp and the next add of the other sign on a row
+       that repeats 1, 2 or 3 tokens later, so a wrong forwarded copy can
+       hide.
+     - The bench reports clamps by same-row distance. Distances 1 and 4 or
+       more were hit, 2 and 3 were not.
+     - open: no pass reaches distances 2 and 3
+   * - E8
+     - low
+     - No test puts the only clamp on the last token before end of tile.
+     - none yet
+     - open
+   * - E9
+     - low
+     - The single-lane case named a column that belongs to another lane,
+       and the bench would not notice.
+     - The case names its tile column and the bench asserts exactly one
+       ``tuser`` bit.
+     - ``sat_lanes``
+   * - E10
+     - low
+     - Leaving -2^31 through a positive add depends on how engines
+       interleave in the z-split brick.
+     - A mirrored brick is added.
+     - ``sat_order``
+   * - E11
+     - low
+     - ``drn_spare`` was a tie cell at freeze and has no stated port budget,
+       and the new flops get no hold repair in shift mode.
+     - ``drn_spare`` leaves a flop on ``drn_data``'s clock and has the same
+       output budget in both modes. The ECO's repair runs in both modes.
+     - lane ECO sign-off; still to come
+   * - E12
+     - low
+     - The plan does not say that the top's GDS merge and LVS read the ECO'd
+       lane, and the top's ECO configuration has no frozen table.
+     - The top's ECO configuration names the ECO'd lane's views and GDS and
+       freezes the outline, pins and lane placement.
+     - top ECO sign-off; still to come
+   * - E13
+     - low
+     - The top's spare-bit logic never ran with a live input, so a top
+       mutant on it could not be killed.
+     - A hand-made top mutant (lane status bits swapped) is killed by the
+       patched bench. The draw of the sign-off's mutants on the top under
+       the patched bench is still to come.
+     - ``sat_limits``, ``sat_lanes``, ``sat_sticky``
