@@ -184,6 +184,18 @@ ECO has to close at zero slack like any sign-off path, and the 200 ps was
 room kept at freeze, not a sign-off limit. The ECO's margin step reports the
 flag register with the sum registers.
 
+If the clamp path into ``row_sum`` or the memory leg still misses after the
+ECO's repair, we take these steps in order, each as a run of its own:
+
+#. Upsize the adder's top carry cells and clone the limit select's driver
+   for each byte, so that no buffer fans the select out to 31 loads.
+#. Form the overflow from a separate lookahead carry into bit 31 in place
+   of the sum's sign bit.
+#. Place the accumulator's cells afresh beside the memories, with the
+   outline, pins and macros kept.
+
+A miss that survives all three is listed with its figure.
+
 Top
 ---
 
