@@ -32,7 +32,6 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
-
 # ROUTING
 # Repair at global route aims 10% under the slew limit (lane_10: seven cloned
 # gates' inputs up to 9 ps over 0.32 ns at FF after routing).
