@@ -18,3 +18,5 @@ top_09,sfp_top,global route (failed),370.224x264.33,-74.5,-1298.1,-76.7,22,,,,,,
 lane_09,sfp_lane,GDS and sign-off,81.756x163.62,35.7,0.0,4.0,0,0,6101.5,46550,28.8,,commit d173a4d; SIGNOFF PASS; IR 0.67%; power 39.1 mW; sum registers 183.7 ps routed (200.1 at global route)
 top_10,sfp_top,clock tree (failed),370.224x264.33,-25.4,-4925.2,-41.2,,,,,,,lane_09 views and enables at the tile port and pass-through; hold repair stopped at its buffer limit (RSZ-0060, 18197 buffers) with 9866 hold endpoints, nearly all shift paths between flops of different clock branches
 top_11,sfp_top,GDS and sign-off,370.224x264.33,-24.6,-244.5,met,0,15,92296.4,74335,16.3,,commit bc1d82b against lane_09 views; signoff fails slack (26 endpoints); slew (164 pins at SS); IR 4.19% VDD and 6.00% VSS; 15 router violations and 5 shorts at west-edge M6 pins; flat timing -24.6 ps setup and -7.6 ps hold
+top_12t,sfp_top,global route (trial),370.224x264.33,-0.01,-0.01,met,0,,,,17.2,,commit 2008181 in a separate build with lane_09 views; slices and station 1 anchored below their pins; edge pins on M4; slew margin 20%; 9250 hold buffers; targets met; stopped at global route
+lane_10,sfp_lane,GDS and sign-off,81.756x163.62,21.8,0.0,7.6,0,0,6066.5,46550,,,commit 44e9603 (rebuild of the frozen RTL from the committed flow); SIGNOFF FAIL on electrical only: 7 pins up to 0.329 ns against 0.32 at FF; sum registers 187.4 ps routed
