@@ -33,7 +33,7 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
   final-top reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
-  signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread
+  signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread eco-lane
 all: place-lane place-top
 
 # STAGE KEYS
@@ -221,6 +221,32 @@ $(eco)/sources.done: eco/saturate.patch $(wildcard eco/saturate_tb.patch) design
 	  sed -e 's|"rtl/|"$(eco)/rtl/|' -e 's|"tb/|"$(eco)/tb/|' designs/$$level.json | \
 	    python3 -c "$$eco_bench" > $(eco)/$$level.json; \
 	done
+	touch $@
+
+# SATURATING-SUM LANE ECO
+# The patched RTL is synthesized with the lane's own settings, and eco.tcl
+# replaces the changed cones in the routed lane. The ECO's netlist, database
+# and views land in build/eco/sfp_lane/results under the flow's names.
+eco_lane = $(CURDIR)/$(eco)/sfp_lane
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sfp_lane/config.mk \
+  DESIGN_JSON=$(CURDIR)/$(eco)/sfp_lane.json \
+  WORK_HOME=$(eco_lane) \
+  RESULTS_DIR=$(eco_lane)/results \
+  LOG_DIR=$(eco_lane)/logs \
+  REPORTS_DIR=$(eco_lane)/reports \
+  OBJECTS_DIR=$(eco_lane)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  'DONT_USE_CELLS=$(DONT_USE)'
+eco-lane: $(eco)/sfp_lane/eco.done
+$(eco)/sfp_lane/eco.done: $(eco)/sources.done build/sfp_lane/final.done flow/sfp_lane/eco.tcl
+	rm -rf $(eco_lane)
+	mkdir -p $(eco_lane)
+	$(eco_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	$(eco_orfs) run ECO_INPUT_DIR=$(CURDIR)/build/sfp_lane/results \
+	  ECO_NETLIST=$(eco_lane)/results/1_2_yosys.v ECO_OUTPUT_DIR=$(eco_lane)/results \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_lane/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(eco_orfs) do-gds
 	touch $@
 
 # SATURATING-SUM TRIAL
