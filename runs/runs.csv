@@ -20,3 +20,4 @@ top_10,sfp_top,clock tree (failed),370.224x264.33,-25.4,-4925.2,-41.2,,,,,,,lane
 top_11,sfp_top,GDS and sign-off,370.224x264.33,-24.6,-244.5,met,0,15,92296.4,74335,16.3,,commit bc1d82b against lane_09 views; signoff fails slack (26 endpoints); slew (164 pins at SS); IR 4.19% VDD and 6.00% VSS; 15 router violations and 5 shorts at west-edge M6 pins; flat timing -24.6 ps setup and -7.6 ps hold
 top_12t,sfp_top,global route (trial),370.224x264.33,-0.01,-0.01,met,0,,,,17.2,,commit 2008181 in a separate build with lane_09 views; slices and station 1 anchored below their pins; edge pins on M4; slew margin 20%; 9250 hold buffers; targets met; stopped at global route
 lane_10,sfp_lane,GDS and sign-off,81.756x163.62,21.8,0.0,7.6,0,0,6066.5,46550,,,commit 44e9603 (rebuild of the frozen RTL from the committed flow); SIGNOFF FAIL on electrical only: 7 pins up to 0.329 ns against 0.32 at FF; sum registers 187.4 ps routed
+lane_11,sfp_lane,GDS and sign-off,81.756x163.62,22.4,0.0,6.6,0,0,6067.1,46550,,,commit f743f05 plus a 10% slew margin at global route (rerun from global route); SIGNOFF PASS; power 39.06 mW
