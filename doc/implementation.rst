@@ -202,12 +202,56 @@ bank row                        4 x 44.44 + 3 x 4.32 = 190.7 um, from x = 45
   touches or stands within a layer's spacing of a supply shape on its layer.
 
 The grid has M1 and M2 followpin rails, M5 straps of 0.12 um at 5.4 um over
-the band and the banks' M4 rails, M6 straps of 0.288 um at 5.4 um that cross
-the lanes' M5 supply pins, and M7 straps of 0.288 um at 10.8 um, which are the
-top's supply pins. The M7 straps take 6.5% of the M7 tracks over the lanes,
-which leaves the rest to the pass-through bus. The M6 to M7 vias are set to a
+the band and the banks' M4 rails, two sets of M6 straps of 0.288 um at
+5.4 um (one every 2.7 um) that cross the lanes' M5 supply pins, and M7 straps
+of 0.288 um at 10.8 um, which are the top's supply pins. Over each lane's
+memory column (lane x 73.2 to 81.5 um) 0.544 um M7 pairs fill the gaps
+between the regular pairs. The M7 straps take 15 to 18% of the M7 tracks
+over a lane, and 2,273 of the 2,712 tracks over lanes 1 and 2 stay free for
+the 513 wires of the pass-through bus. The M6 to M7 vias are set to a
 0.08 um cut pitch, because the default arrays break the cut spacing. Signals
 route on M2 to M7.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 2.5% of 0.7 V per rail for both levels together,
+since their drops add. We give the lane 1.0% and the top 1.5%. The chip grid
+feeds the top where its straps, 30 um apart for each net, cross the top's M7
+straps of the same net (``make power-sources``).
+
+The top's sign-off analysis gives each lane one node per net, tied to the
+middle of each of its full-height M5 pins, so a lane's whole 39.1 mW enters
+the grid on one row across the lane (``u_lane2,VDD,M1,230.8320,181.9800`` is
+the worst node in its voltage file). Its figure describes that load model
+more than the grid. Our own check (``make ir-spread``) reruns the top's
+analysis with each lane replaced, in the session only, by 64 x 16 tiles that
+carry the lane's M5 pins cut to the tile and the part of the lane's power
+that the lane's own power table places there. With one tile a lane it gives
+sign-off's figures exactly.
+
+That check showed the real fault. A lane's four 64x64 memories stand in one
+column at its east edge and draw 28.2 of its 39.1 mW, which enters only two
+M5 pins of each net. The top had one M7 pair over that column, and the
+current ran up to 15 um along it to the nearest feed row. The south band
+with the banks read 1.44% on VSS even with the lane load spread evenly. The
+second M6 set and the M7 pairs over the memory columns answer both.
+
+=============================  ===========  ===========  ===========================
+grid, lane load                VDD          VSS          worst node
+=============================  ===========  ===========  ===========================
+old, one node a lane           4.19%        6.00%        ``u_lane2`` middle
+old, lane load in place        3.51%        3.50%        ``u_lane3`` memory column
+new, one node a lane           3.00%        4.50%        lane middle
+new, lane load in place        0.98%        1.09%        ``u_lane3``, south band
+=============================  ===========  ===========  ===========================
+
+These figures come from the routed ``top_11`` with the grid rebuilt on it and
+the feed points regenerated (495 a net). The memories' power comes from
+their abstract Liberty views and the specification's 1.2 and 2.0 mW, so the
+figures are estimates. The lane's own drop (0.67% in its sign-off) adds to
+them. The check was seen to fail with the feed points cut to the top and
+bottom rows (31.9% VDD).
 
 Timing at placement
 -------------------
