@@ -204,8 +204,7 @@ define eco_bench
 import json, sys
 design = json.load(sys.stdin)
 design["bench"]["data"].append("tests/cases_saturate")
-design["bench"]["plusargs"] += ["+test=sat_" + name for name in
-    ("limits", "order", "lanes", "sticky", "backpressure", "rst_core", "rst_apb")]
+design["bench"]["plusargs"] += ["+test=sat_tiles", "+test=sat_resets"]
 json.dump(design, sys.stdout, indent=2)
 endef
 export eco_bench

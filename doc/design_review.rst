@@ -173,9 +173,11 @@ Second review
        replays tokens in engine order can disagree with a correct lane.
      - The specification states that the clamped sums and the flag follow
        the order in which each lane's token port accepts its tokens. The
-       model adds in a given accepted order, and the bench records each
-       lane's accepted order and replays it.
-     - ``sat_order`` and ``sat_limits`` on the patched bench
+       model adds in a given order. The lane's own bench drives its token
+       port in chosen orders, two of which give different sums, and the
+       top's bench, which sees only ports, holds an order-dependent lane
+       to the bounds over all legal orders.
+     - lane bench ``order`` and ``sat_tiles`` on the patched benches
 
 Saturating-sum ECO
 ------------------
@@ -212,7 +214,7 @@ requirements and the plan, and who worked the cases below through it.
        ``drn_spare`` comes from a spare register loaded with each beat.
        Note that in this collector the last beat waits after the drain ends
        only with beat 251 at the port, so the bench requires that stop.
-     - ``sat_backpressure``
+     - ``sat_tiles``; lane bench ``spare``
    * - E3
      - medium
      - A flag on a gated branch that is off at the end of the drain never
@@ -221,7 +223,7 @@ requirements and the plan, and who worked the cases below through it.
      - The flag is on the ungated clock, the spare register on the beat
        registers' gated branch. The ECO script hangs each new flop on the
        leaf of its counterpart.
-     - ``sat_sticky``; lane ECO sign-off (``clocks``), still to come
+     - ``sat_tiles``; lane ECO sign-off (``clocks``), still to come
    * - E4
      - medium
      - The plan has a fallback only for the flag's path. A clamp path that
@@ -236,39 +238,41 @@ requirements and the plan, and who worked the cases below through it.
        flag that ignores the reset.
      - The flag has a synchronous reset, and the test resets after the lane
        has taken its first clamping token.
-     - ``sat_rst_core``
+     - ``sat_resets``; lane bench ``spare``
    * - E6
      - medium
      - The APB reset alone during a flagged drain, the bound after which a
        status bit stays clear, and both resets together have no test.
      - Tests added for each.
-     - ``sat_rst_apb``
+     - ``sat_resets``
    * - E7
      - medium
      - No test puts a clamp and the next add of the other sign on a row
        that repeats 1, 2 or 3 tokens later, so a wrong forwarded copy can
        hide.
-     - The bench reports clamps by same-row distance. Distances 1 and 4 or
-       more were hit, 2 and 3 were not.
-     - open: no pass reaches distances 2 and 3
+     - The lane bench reorders one row so that sums leave a limit 1, 2
+       and 3 tokens after the clamp (5, 1 and 1 such moves), and fails if
+       any distance is missed.
+     - lane bench ``order``
    * - E8
      - low
      - No test puts the only clamp on the last token before end of tile.
-     - none yet
-     - open
+     - The lane bench ends a tile right after lane 0's first clamping
+       token.
+     - lane bench ``spare``
    * - E9
      - low
      - The single-lane case named a column that belongs to another lane,
        and the bench would not notice.
      - The case names its tile column and the bench asserts exactly one
        ``tuser`` bit.
-     - ``sat_lanes``
+     - ``sat_tiles``
    * - E10
      - low
      - Leaving -2^31 through a positive add depends on how engines
        interleave in the z-split brick.
      - A mirrored brick is added.
-     - ``sat_order``
+     - ``sat_tiles``; lane bench ``order``
    * - E11
      - low
      - ``drn_spare`` was a tie cell at freeze and has no stated port budget,
@@ -290,4 +294,4 @@ requirements and the plan, and who worked the cases below through it.
      - A hand-made top mutant (lane status bits swapped) is killed by the
        patched bench. The draw of the sign-off's mutants on the top under
        the patched bench is still to come.
-     - ``sat_limits``, ``sat_lanes``, ``sat_sticky``
+     - ``sat_tiles``

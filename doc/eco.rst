@@ -236,11 +236,12 @@ back inside range, arbitration      brick of 32767 for z below 8 and -32768
 order                               above, pass 12's view. Lane 1 takes tokens
                                     from engines 0 and 1, and one sum ends at
                                     the limit in one legal order and back
-                                    inside the range in another. The bench
-                                    records lane 1's accepted tokens at its
-                                    token port and checks the tile and the
-                                    flag in that order, against the model's
-                                    addends per token.
+                                    inside the range in another. The lane's
+                                    own bench drives lane 1's token port in
+                                    three orders and checks each tile and
+                                    flag. The top's bench, which sees only
+                                    ports, holds lane 1 to the bounds over
+                                    the legal orders.
 sticky across a tile, clear         a flagged pass, then an unflagged one:
                                     ``tuser[k]`` on every beat of the first
                                     tile only, ``LANE_STATUS[k]`` set after
@@ -262,8 +263,8 @@ whole bench                         all ten runs on the ECO'd RTL and netlist,
                                     mutants of the ECO'd lane
 ==================================  ===========================================
 
-The model gives all of these except the accepted order, which the bench
-records. Its own check (``python3 model/sfp_model.py --check``) covers
+The model gives the expected data for every order the benches use. Its own
+check (``python3 model/sfp_model.py --check``) covers
 hand-worked clamps at both limits, a sum moved back inside the range, a pair
 of orders with different results and flags, ``edges`` passes 12 and 13 and
 the z-split brick. It fails when the clamp is removed, when the flag follows

@@ -8,16 +8,16 @@
 +  localparam int MAX_BRICKS = 8;
    localparam int MAX_PASSES = 16;
    localparam int PASS_WORDS = 16;
-+  localparam int MAX_RECORDS = 16384;
++  localparam int MAX_BOUNDS = 4;
  
    logic [255:0] brick_mem [MAX_BRICKS * 256];
    logic [255:0] tile_mem [MAX_PASSES * 256];
    logic [31:0]  pass_mem [MAX_PASSES * PASS_WORDS];
-+  logic [287:0] record_mem [MAX_RECORDS];   // {lane, engine, four addends, token}
++  logic [255:0] bounds_mem [MAX_BOUNDS * 512];   // lowest then highest tile over the legal orders
  
    // SETTINGS
    real period_ns = 0.943;
-@@ -159,6 +161,26 @@
+@@ -159,6 +161,23 @@
      return longint'(pass_word(p, 12));
    endfunction
  
@@ -29,22 +29,19 @@
 +    return pass_word(p, 14)[7:4];
 +  endfunction
 +
-+  function automatic logic [3:0] recorded_lanes_of(input int p);
-+    return pass_word(p, 14)[11:8];
-+  endfunction
-+
-+  function automatic int record_count_of(input int p);
-+    return int'(pass_word(p, 14)[31:16]);
-+  endfunction
-+
-+  function automatic int first_record_of(input int p);
-+    return int'(pass_word(p, 15));
++  // Bounds are kept only for passes with a lane that depends on the order.
++  function automatic int bounds_of(input int p);
++    int index = 0;
++    for (int q = 0; q < p; q++) begin
++      if (order_lanes_of(q) != 4'd0) index++;
++    end
++    return index * 512;
 +  endfunction
 +
    // RESET MONITORS
    // Both resets are taken through two synchronizer stages and a port register,
    // so the checks start on the fifth edge of a reset.
-@@ -184,8 +206,9 @@
+@@ -184,8 +203,9 @@
        if (core_low > 4 && tile_tlast !== 1'b0) fail("m_axis_tile_tlast high in core reset");
        if (rst_n && core_high <= 64 && vox_tready) fail($sformatf("s_axis_vox_tready high %0d cycles after core reset", core_high));
  
@@ -55,250 +52,45 @@
        if (core_high > 4 && !tile_tvalid && {tile_tdata, tile_tlast, tile_tuser} !== tile_port_before) begin
          fail("tile stream outputs changed with tvalid low");
        end
-@@ -383,11 +406,249 @@
+@@ -383,11 +403,44 @@
      end
    end
  
-+  // LANE TOKENS
-+  // Each lane's accepted tokens are recorded at its token port. For a lane
-+  // that the pass record names, every accumulate token is matched to the next
-+  // token of one engine's model stream, and its addends are replayed with the
-+  // clamp in the order the port took them. The replayed sums and flag then
-+  // stand for the model's tile, whose own order is one of many.
-+  localparam longint SUM_HIGH = 64'sd2147483647;
-+  localparam longint SUM_LOW = -64'sd2147483648;
++  bit one_lane_flagged = 1'b0;
++  int order_moved = 0;                    // sums inside the bounds but off the model's own order
 +
-+  wire  [3:0]   lane_tok_valid = {dut.u_lane3.tok_valid, dut.u_lane2.tok_valid, dut.u_lane1.tok_valid, dut.u_lane0.tok_valid};
-+  wire  [3:0]   lane_tok_ready = {dut.u_lane3.tok_ready, dut.u_lane2.tok_ready, dut.u_lane1.tok_ready, dut.u_lane0.tok_ready};
-+  wire  [3:0]   lane_rst_n = {dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n};
-+  wire  [3:0]   lane_drn_valid = {dut.u_lane3.drn_valid, dut.u_lane2.drn_valid, dut.u_lane1.drn_valid, dut.u_lane0.drn_valid};
-+  wire  [3:0]   lane_drn_ready = {dut.u_lane3.drn_ready, dut.u_lane2.drn_ready, dut.u_lane1.drn_ready, dut.u_lane0.drn_ready};
-+  wire  [3:0]   lane_drn_spare = {dut.u_lane3.drn_spare, dut.u_lane2.drn_spare, dut.u_lane1.drn_spare, dut.u_lane0.drn_spare};
-+  wire  [143:0] lane_tok_data [4];
-+
-+  assign lane_tok_data[0] = dut.u_lane0.tok_data;
-+  assign lane_tok_data[1] = dut.u_lane1.tok_data;
-+  assign lane_tok_data[2] = dut.u_lane2.tok_data;
-+  assign lane_tok_data[3] = dut.u_lane3.tok_data;
-+
-+  int     tiles_at_flush = 0;
-+  int     lane_tiles [4];                 // end-of-tile tokens since the last core reset
-+  bit     lane_started [4];
-+  bit     replaying [4];
-+  int     replay_pass [4];
-+  int     replay_head [4][4];
-+  int     replay_stop [4][4];
-+  longint replay_sum [4][64][8];
-+  bit     replay_flag [4];
-+  int     lane_takes [4];                 // accumulate tokens of the lane's tile
-+  int     lane_clamps [4];                // clamping adds of the lane's tile, replayed
-+  int     row_taken [4][64];
-+  logic [31:0] result_sum [4][4][64][8];  // replayed tiles by lane and tile serial
-+  bit     result_flag [4][4];
-+  int     result_pass [4][4];
-+  bit     result_valid [4][4];
-+  bit     one_lane_flagged = 1'b0;
-+
-+  // clamps, and adds that move a sum off a limit, by distance to the row's last token
-+  int     cover_clamp [4];
-+  int     cover_back [4];
-+  int     moved_high = 0;
-+  int     moved_low = 0;
-+  int     order_differences = 0;
-+
-+  function automatic int result_slot();
-+    return (tiles_done - tiles_at_flush) % 4;
-+  endfunction
-+
-+  function automatic bit lane_result_ready(input int k, input int p);
-+    return result_valid[k][result_slot()] && result_pass[k][result_slot()] == p;
-+  endfunction
-+
-+  function automatic int distance_bin(input int distance);
-+    return distance >= 4 ? 3 : distance - 1;
-+  endfunction
-+
-+  task automatic flush_lanes();
-+    tiles_at_flush = tiles_done;
-+    for (int k = 0; k < 4; k++) begin
-+      lane_tiles[k] = 0;
-+      lane_started[k] = 1'b0;
-+      replaying[k] = 1'b0;
-+      lane_takes[k] = 0;
-+      lane_clamps[k] = 0;
-+      for (int slot = 0; slot < 4; slot++) result_valid[k][slot] = 1'b0;
++  // A lane whose sums depend on the order in which it accepts tokens from
++  // several engines is held to the lowest and highest sum over every legal
++  // order. Its flag is the same in every order of these cases.
++  task automatic check_order_lane(input int p, input int n, input int k, inout logic [255:0] expected);
++    logic signed [31:0] value;
++    logic signed [31:0] lowest;
++    logic signed [31:0] highest;
++    for (int h = 0; h < 2; h++) begin
++      value = tile_tdata[64 * k + 32 * h +: 32];
++      lowest = bounds_mem[bounds_of(p) + n][64 * k + 32 * h +: 32];
++      highest = bounds_mem[bounds_of(p) + 256 + n][64 * k + 32 * h +: 32];
++      if ($isunknown(value) || value < lowest || value > highest) begin
++        tile_errors++;
++        fail($sformatf("pass %0d row %0d column %0d: %h, outside %h to %h over the legal orders", p, n >> 2,
++                       8 * k + 2 * (n & 3) + h, value, lowest, highest));
++      end else begin
++        if (value != expected[64 * k + 32 * h +: 32]) order_moved++;
++        expected[64 * k + 32 * h +: 32] = value;
++      end
 +    end
 +  endtask
-+
-+  // The lane's tile belongs to the pass whose tile is that many places behind
-+  // the one now leaving on the stream.
-+  task automatic start_lane_tile(input int k);
-+    int ahead;
-+    int p;
-+    int first;
-+    ahead = lane_tiles[k] - (tiles_done - tiles_at_flush);
-+    p = ahead < expected_tiles.size() ? expected_tiles[ahead] : -1;
-+    lane_started[k] = 1'b1;
-+    lane_takes[k] = 0;
-+    lane_clamps[k] = 0;
-+    replay_flag[k] = 1'b0;
-+    replaying[k] = p >= 0 && recorded_lanes_of(p)[k];
-+    replay_pass[k] = p;
-+    if (!replaying[k]) return;
-+    for (int e = 0; e < 4; e++) begin
-+      replay_head[k][e] = 0;
-+      replay_stop[k][e] = 0;
-+    end
-+    first = first_record_of(p);
-+    for (int r = first + record_count_of(p) - 1; r >= first; r--) begin
-+      if (int'(record_mem[r][279:276]) == k) begin
-+        replay_head[k][record_mem[r][275:272]] = r;
-+        if (replay_stop[k][record_mem[r][275:272]] == 0) replay_stop[k][record_mem[r][275:272]] = r + 1;
-+      end
-+    end
-+    for (int row = 0; row < 64; row++) begin
-+      row_taken[k][row] = -1000;
-+      for (int c = 0; c < 8; c++) replay_sum[k][row][c] = 0;
-+    end
-+  endtask
-+
-+  task automatic replay_token(input int k, input logic [143:0] data);
-+    int engine;
-+    int row;
-+    int column;
-+    int distance;
-+    longint previous;
-+    longint updated;
-+    engine = -1;
-+    for (int e = 0; e < 4; e++) begin
-+      if (replay_head[k][e] < replay_stop[k][e] && record_mem[replay_head[k][e]][143:0] == data) engine = e;
-+    end
-+    if (engine < 0) begin
-+      fail($sformatf("lane %0d token %0d of pass %0d is no engine's next token: %h", k, lane_takes[k],
-+                     replay_pass[k], data));
-+      replaying[k] = 1'b0;
-+      return;
-+    end
-+    row = int'(data[7:2]);
-+    distance = lane_takes[k] - row_taken[k][row];
-+    for (int m = 0; m < 4; m++) begin
-+      column = int'($signed(data[14:8])) + m;
-+      if (column >= 0 && column < 8) begin
-+        previous = replay_sum[k][row][column];
-+        updated = previous + longint'($signed(record_mem[replay_head[k][engine]][144 + 32 * m +: 32]));
-+        if (updated > SUM_HIGH || updated < SUM_LOW) begin
-+          updated = updated > SUM_HIGH ? SUM_HIGH : SUM_LOW;
-+          replay_flag[k] = 1'b1;
-+          lane_clamps[k]++;
-+          cover_clamp[distance_bin(distance)]++;
-+        end else if ((previous == SUM_HIGH || previous == SUM_LOW) && updated != previous) begin
-+          if (previous == SUM_HIGH) moved_high++;
-+          else moved_low++;
-+          cover_back[distance_bin(distance)]++;
-+        end
-+        replay_sum[k][row][column] = updated;
-+      end
-+    end
-+    row_taken[k][row] = lane_takes[k];
-+    replay_head[k][engine]++;
-+  endtask
-+
-+  task automatic end_lane_tile(input int k);
-+    int slot;
-+    int p;
-+    int differences;
-+    slot = lane_tiles[k] % 4;
-+    p = replay_pass[k];
-+    result_valid[k][slot] = 1'b0;
-+    if (replaying[k]) begin
-+      differences = 0;
-+      for (int e = 0; e < 4; e++) begin
-+        if (replay_head[k][e] != replay_stop[k][e]) begin
-+          fail($sformatf("lane %0d pass %0d: engine %0d has %0d tokens the lane never took", k, p, e,
-+                         replay_stop[k][e] - replay_head[k][e]));
-+        end
-+      end
-+      for (int row = 0; row < 64; row++) begin
-+        for (int c = 0; c < 8; c++) begin
-+          result_sum[k][slot][row][c] = 32'(replay_sum[k][row][c]);
-+          if (32'(replay_sum[k][row][c]) !== tile_mem[p * 256 + 4 * row + c / 2][64 * k + 32 * (c % 2) +: 32]) differences++;
-+        end
-+      end
-+      // Only a lane that takes tokens from two engines may differ from the model's order.
-+      if (!order_lanes_of(p)[k] && (differences != 0 || replay_flag[k] != lane_flags_of(p)[k])) begin
-+        fail($sformatf("lane %0d pass %0d: replay differs from the model in %0d sums", k, p, differences));
-+      end
-+      if (order_lanes_of(p)[k]) begin
-+        order_differences += differences;
-+        note($sformatf("lane %0d pass %0d: %0d tokens replayed in port order, flag %b, %0d sums differ from the model's order",
-+                       k, p, lane_takes[k], replay_flag[k], differences));
-+      end
-+      result_flag[k][slot] = replay_flag[k];
-+      result_pass[k][slot] = p;
-+      result_valid[k][slot] = 1'b1;
-+    end
-+    lane_tiles[k]++;
-+    lane_started[k] = 1'b0;
-+    replaying[k] = 1'b0;
-+  endtask
-+
-+  always @(negedge clk) begin
-+    for (int k = 0; k < 4; k++) begin
-+      if (rst_n && lane_rst_n[k] && lane_tok_valid[k] && lane_tok_ready[k]) begin
-+        if (!lane_started[k]) start_lane_tile(k);
-+        case (lane_tok_data[k][1:0])
-+          2'd0: begin
-+            if (replaying[k]) replay_token(k, lane_tok_data[k]);
-+            lane_takes[k]++;
-+          end
-+          2'd1: end_lane_tile(k);
-+          default: ;
-+        endcase
-+      end
-+    end
-+  end
-+
-+  // LANE SPARE BITS
-+  // drn_spare is 0 from the second edge of the lane's reset, and otherwise
-+  // changes only where a beat is loaded into the drain register.
-+  int   lane_reset_edges [4];
-+  bit   spare_before [4];
-+  bit   link_free_before [4];
-+
-+  always @(negedge clk) begin
-+    for (int k = 0; k < 4; k++) begin
-+      if (judged) begin
-+        if (lane_reset_edges[k] >= 2 && lane_drn_spare[k] !== 1'b0) begin
-+          fail($sformatf("lane %0d drn_spare high in its reset", k));
-+        end
-+        if (lane_reset_edges[k] == 0 && lane_rst_n[k] && lane_drn_spare[k] !== spare_before[k]
-+            && !(lane_drn_valid[k] && link_free_before[k])) begin
-+          fail($sformatf("lane %0d drn_spare changed to %b without a beat load", k, lane_drn_spare[k]));
-+        end
-+      end
-+      lane_reset_edges[k] = lane_rst_n[k] ? 0 : lane_reset_edges[k] + 1;
-+      spare_before[k] = lane_drn_spare[k];
-+      link_free_before[k] = !lane_drn_valid[k] || lane_drn_ready[k];
-+    end
-+  end
 +
    task automatic check_beat(input int p, input int n);
      logic [255:0] expected;
-+    logic [3:0]   expected_user;
      expected = tile_mem[p * 256 + n];
      if (tile_tlast !== (n == 255)) fail($sformatf("pass %0d beat %0d: tlast %b", p, n, tile_tlast));
 -    if (tile_tuser !== 4'd0) fail($sformatf("pass %0d beat %0d: tuser %h", p, n, tile_tuser));
-+    expected_user = lane_flags_of(p);
-+    for (int k = 0; k < 4; k++) begin
-+      if (lane_result_ready(k, p)) begin
-+        expected_user[k] = result_flag[k][result_slot()];
-+        for (int h = 0; h < 2; h++) begin
-+          expected[64 * k + 32 * h +: 32] = result_sum[k][result_slot()][n >> 2][2 * (n & 3) + h];
-+        end
-+      end
++    if (tile_tuser !== lane_flags_of(p)) begin
++      fail($sformatf("pass %0d beat %0d: tuser %b, expected %b", p, n, tile_tuser, lane_flags_of(p)));
 +    end
-+    if (tile_tuser !== expected_user) begin
-+      fail($sformatf("pass %0d beat %0d: tuser %b, expected %b", p, n, tile_tuser, expected_user));
++    for (int k = 0; k < 4; k++) begin
++      if (order_lanes_of(p)[k]) check_order_lane(p, n, k, expected);
 +    end
 +    if (one_lane_flagged && !$onehot(tile_tuser)) begin
 +      fail($sformatf("pass %0d beat %0d: tuser %b flags other than exactly one lane", p, n, tile_tuser));
@@ -306,15 +98,7 @@
      if (tile_tdata !== expected) begin
        for (int k = 0; k < 4; k++) begin
          for (int h = 0; h < 2; h++) begin
-@@ -521,6 +782,7 @@
-     beat_index = 0;
-     fill_count = 0;
-     vox_first_cycle = -1;
-+    flush_lanes();
-   endtask
- 
-   task automatic hold_reset(input int cycles);
-@@ -676,12 +938,15 @@
+@@ -676,12 +729,15 @@
    task automatic check_tau_sat(input int first, input int last);
      bit known = 1'b1;
      bit saturated = 1'b0;
@@ -331,7 +115,7 @@
      clear_events();
    endtask
  
-@@ -1371,17 +1636,351 @@
+@@ -1371,17 +1427,403 @@
      load_brick(0);
    endtask
  
@@ -348,6 +132,9 @@
 +  localparam int PASS_PLAIN = 8;
 +  localparam int PASS_BACK_HIGH = 10;
 +  localparam int PASS_BACK_LOW = 11;
++
++  int     tiles_before_stops = 0;
++  longint tile_beats_at_reset = 0;
 +
 +  // Passes in the order given; consecutive passes on one brick share a buffer.
 +  task automatic run_pass_list(input int passes [$]);
@@ -396,25 +183,36 @@
 +    expect_events(8'hF0, {lanes, 4'd0}, what);
 +  endtask
 +
++  task automatic next_part(input string what);
++    ready_mode = READY_ON;
++    wait_idle();
++    apb_write(ADDR_IRQ_EN, 32'h00);
++    clear_events();
++    note(what);
++  endtask
++
++  // Lane 0 takes tokens from engine 0 alone, so its clamped sums and the sums
++  // moved back inside are exact at the port.
 +  task automatic test_sat_limits();
 +    check(words_at(PASS_HIGH, 32'h7FFF_FFFF) > 0, "no sum at the upper limit in the case");
 +    check(words_at(PASS_LOW, 32'h8000_0000) > 0, "no sum at the lower limit in the case");
++    check(order_lanes_of(PASS_BACK_HIGH) == 4'd0 && order_lanes_of(PASS_BACK_LOW) == 4'd0,
++          "the passes that move a sum back inside depend on the order");
 +    run_pass_list('{PASS_HIGH, PASS_LOW});
 +    wait_idle();
 +    expect_lane_status(lane_flags_of(PASS_HIGH) | lane_flags_of(PASS_LOW), "LANE_STATUS after both limits");
 +    clear_events();
 +    run_pass_list('{PASS_BACK_HIGH, PASS_BACK_LOW});
-+    note($sformatf("sums moved back inside from the upper limit %0d, from the lower %0d", moved_high, moved_low));
-+    check(moved_high > 0, "no clamped sum moved back from the upper limit");
-+    check(moved_low > 0, "no clamped sum moved back from the lower limit");
 +    wait_idle();
 +    expect_lane_status(4'b0001, "LANE_STATUS after the sums moved back");
 +  endtask
 +
 +  task automatic test_sat_order();
++    check(order_lanes_of(PASS_SPLIT) == 4'b0010 && order_lanes_of(PASS_MIRROR) == 4'b0010,
++          "the z-split bricks do not leave lane 1 to the order");
++    order_moved = 0;
 +    run_pass_list('{PASS_SPLIT, PASS_MIRROR});
-+    note($sformatf("sums moved back inside from the upper limit %0d, from the lower %0d", moved_high, moved_low));
-+    note($sformatf("%0d sums differ from the model's own order", order_differences));
++    note($sformatf("%0d sums of lane 1 differ from the model's own order and lie inside the bounds", order_moved));
 +    wait_idle();
 +    expect_lane_status(lane_flags_of(PASS_SPLIT) | lane_flags_of(PASS_MIRROR), "LANE_STATUS after the z-split bricks");
 +  endtask
@@ -431,6 +229,7 @@
 +      wait_idle();
 +      expect_lane_status(4'(1 << k), $sformatf("LANE_STATUS after a clamp in lane %0d alone", k));
 +    end
++    one_lane_flagged = 1'b0;
 +  endtask
 +
 +  task automatic test_sat_sticky();
@@ -488,12 +287,9 @@
 +
 +  // Hold tready low from the cycle when beat `stop` is at the port, for
 +  // `cycles` cycles. With beat 251 held, every link buffer of the collector
-+  // is full and the lanes' beat 255 waits on drn_ready after their drains end.
-+  int stops_past_drain = 0;
-+
++  // is full and the lanes' beat 255 waits on drn_ready after their drains
++  // end. The lane's own bench shows that wait at the lane pins.
 +  task automatic stop_at_beat(input int stop, input int cycles);
-+    bit ended = 1'b0;
-+    bit waited = 1'b0;
 +    ready_mode = READY_MANUAL;
 +    tile_tready = 1'b1;
 +    wait (beat_index == stop);
@@ -501,15 +297,8 @@
 +    #(skew_ns);
 +    tile_tready = 1'b0;
 +    wait (tile_tvalid);
-+    for (int n = 0; n < cycles; n++) begin
-+      @(negedge clk);
-+      if (lane_tok_ready != 4'd0) ended = 1'b1;
-+      if ((lane_tok_ready & lane_drn_valid & ~lane_drn_ready) != 4'd0) waited = 1'b1;
-+    end
-+    note($sformatf("tile held with beat %0d at the port for %0d cycles: drain ended %b, last beat waiting after it %b",
-+                   stop, cycles, ended, waited));
-+    stops_past_drain += waited;
-+    @(posedge clk);
++    repeat (cycles) @(posedge clk);
++    note($sformatf("tile held with beat %0d at the port for %0d cycles", stop, cycles));
 +    #(skew_ns);
 +    ready_mode = READY_ON;
 +  endtask
@@ -520,34 +309,84 @@
 +      run_pass_list('{PASS_LANE, PASS_LANE + 1, PASS_LANE + 2, PASS_LANE + 3, PASS_HIGH});
 +      begin
 +        for (int n = 0; n < 4; n++) begin
-+          wait (tiles_done == n && expected_tiles.size() > 0);
++          wait (tiles_done == n + tiles_before_stops && expected_tiles.size() > 0);
 +          stop_at_beat(stops[n], 300);
 +        end
-+        wait (tiles_done == 4);
++        wait (tiles_done == 4 + tiles_before_stops);
 +        ready_percent = 30;
 +        ready_mode = READY_RANDOM;
 +      end
 +    join
 +    ready_mode = READY_ON;
-+    check(stops_past_drain > 0, "no stop held a lane's last beat past the end of its drain");
 +    wait_idle();
 +    expect_lane_status(4'b1111, "LANE_STATUS after the stalled tiles");
 +  endtask
 +
-+  // Core reset once lane 0 has taken its first clamping token, and at tile
-+  // beat 180 of a flagged tile.
++  task automatic test_sat_tiles();
++    test_sat_limits();
++    next_part("z-split bricks");
++    test_sat_order();
++    next_part("one lane flagged");
++    test_sat_lanes();
++    next_part("sticky LANE_STATUS");
++    test_sat_sticky();
++    next_part("back-pressure on flagged tiles");
++    tiles_before_stops = tiles_done;
++    test_sat_backpressure();
++  endtask
++
++  // Cycles from a loaded brick to the first beat of PASS_HIGH, measured on a
++  // full pass, place a reset inside the accumulation.
++  longint accumulate_cycles = 0;
++
++  task automatic measure_pass(input int p);
++    longint start;
++    start_pass(p);
++    start = cycle;
++    wait (tile_tvalid);
++    accumulate_cycles = cycle - start;
++    note($sformatf("pass %0d: first tile beat %0d cycles after its brick", p, accumulate_cycles));
++    wait_tiles();
++  endtask
++
++  // Core reset late in the accumulation, with the first beat of a flagged
++  // tile held at the port, and at tile beat 180 of a flagged tile.
 +  task automatic test_sat_rst_core();
-+    note("core reset after the first clamp");
++    note("core reset late in the accumulation");
++    clear_events();
++    measure_pass(PASS_HIGH);
++    wait_idle();
 +    clear_events();
 +    start_pass(PASS_HIGH);
-+    wait (lane_clamps[0] > 0);
-+    note($sformatf("lane 0 took its first clamping token as token %0d", lane_takes[0]));
-+    repeat (16) @(posedge clk);
++    tile_beats_at_reset = tile_beats;
++    repeat (accumulate_cycles - 60) @(posedge clk);
 +    #(period_ns / 3.0);
++    check(tile_beats_at_reset == tile_beats && !tile_tvalid, "a tile beat left before the reset in the accumulation");
 +    core_reset();
 +    repeat (100) @(posedge clk);
 +    settle();
-+    expect_lane_status(4'b0000, "LANE_STATUS after a core reset before the drain");
++    expect_lane_status(4'b0000, "LANE_STATUS after a core reset in the accumulation");
++    run_pass_list('{PASS_PLAIN});
++    wait_idle();
++    expect_lane_status(4'b0000, "LANE_STATUS after a plain pass behind the reset");
++
++    // Every add of the tile is done once its first beat is at the port, and
++    // its drain can't end while tready is low. The beats joined behind the
++    // held one have set LANE_STATUS, which the core reset keeps.
++    note("core reset with the first beat of a flagged tile held");
++    clear_events();
++    ready_mode = READY_OFF;
++    start_pass(PASS_HIGH);
++    wait (tile_tvalid);
++    repeat (200) @(posedge clk);
++    check(tile_tuser === lane_flags_of(PASS_HIGH), $sformatf("tuser %b on the held first beat", tile_tuser));
++    #(period_ns / 3.0);
++    core_reset();
++    ready_mode = READY_ON;
++    repeat (100) @(posedge clk);
++    settle();
++    expect_lane_status(lane_flags_of(PASS_HIGH), "LANE_STATUS after a core reset with joined beats held");
++    clear_events();
 +    run_pass_list('{PASS_PLAIN});
 +    wait_idle();
 +    expect_lane_status(4'b0000, "LANE_STATUS after a plain pass behind the reset");
@@ -574,16 +413,14 @@
 +  endtask
 +
 +  // APB reset alone in mid-accumulation, in mid-drain and after the tile;
-+  // both resets in mid-accumulation and across the status transfer of a
++  // both resets in the accumulation and across the status transfer of a
 +  // flagged tile's last beat.
 +  task automatic test_sat_rst_apb();
-+    int last_cycle;
-+
 +    note("APB reset in mid-accumulation");
 +    run_pass_list('{PASS_PLAIN});
 +    settle();
 +    start_pass(PASS_HIGH);
-+    wait (lane_clamps[0] > 0);
++    repeat (accumulate_cycles / 2) @(posedge clk);
 +    #(period_ns / 3.0);
 +    apb_reset();
 +    expect_events(8'hFF, 8'h00, "events right after an APB reset");
@@ -617,11 +454,12 @@
 +    expect_events(8'hF7, 8'h01, "events after a plain pass");
 +    clear_events();
 +
-+    note("both resets in mid-accumulation");
++    note("both resets late in the accumulation");
 +    start_pass(PASS_HIGH);
-+    wait (lane_clamps[0] > 0);
-+    repeat (16) @(posedge clk);
++    tile_beats_at_reset = tile_beats;
++    repeat (accumulate_cycles - 60) @(posedge clk);
 +    #(period_ns / 3.0);
++    check(tile_beats_at_reset == tile_beats && !tile_tvalid, "a tile beat left before both resets");
 +    both_reset();
 +    repeat (100) @(posedge clk);
 +    settle();
@@ -653,12 +491,10 @@
 +    expect_events(8'hF7, 8'h01, "events after a plain pass behind the sweep");
 +  endtask
 +
-+  task automatic report_cover();
-+    if (cover_clamp[0] + cover_clamp[1] + cover_clamp[2] + cover_clamp[3] == 0) return;
-+    $display("COVER clamp at row distance 1 %0d, 2 %0d, 3 %0d, 4 or more %0d",
-+             cover_clamp[0], cover_clamp[1], cover_clamp[2], cover_clamp[3]);
-+    $display("COVER moved off a limit at row distance 1 %0d, 2 %0d, 3 %0d, 4 or more %0d",
-+             cover_back[0], cover_back[1], cover_back[2], cover_back[3]);
++  task automatic test_sat_resets();
++    test_sat_rst_core();
++    next_part("APB reset with flagged tiles");
++    test_sat_rst_apb();
 +  endtask
 +
    // RUN
@@ -684,30 +520,483 @@
      void'($value$plusargs("cases=%s", cases));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("step=%d", step));
-@@ -1392,6 +1991,7 @@
+@@ -1392,6 +1834,7 @@
      $readmemh({cases, "_bricks.hex"}, brick_mem);
      $readmemh({cases, "_passes.hex"}, pass_mem);
      $readmemh({cases, "_tiles.hex"}, tile_mem);
-+    if (case_name(test) == "saturate") $readmemh({cases, "_tokens.hex"}, record_mem);
++    if (case_name(test) == "saturate") $readmemh({cases, "_bounds.hex"}, bounds_mem);
      note($sformatf("test %s, clk %0.3f ns, seed %0d", test, period_ns, seed));
  
      power_up();
-@@ -1406,10 +2006,18 @@
+@@ -1406,6 +1849,8 @@
        "rst_apb": test_rst_apb();
        "rst_cmd": test_rst_cmd();
        "rst_status": test_rst_status();
-+      "sat_limits": test_sat_limits();
-+      "sat_order": test_sat_order();
-+      "sat_lanes": test_sat_lanes();
-+      "sat_sticky": test_sat_sticky();
-+      "sat_backpressure": test_sat_backpressure();
-+      "sat_rst_core": test_sat_rst_core();
-+      "sat_rst_apb": test_sat_rst_apb();
++      "sat_tiles": test_sat_tiles();
++      "sat_resets": test_sat_resets();
        default: fail({"unknown test ", test});
      endcase
  
-     repeat (20) @(posedge clk);
-+    report_cover();
-     note($sformatf("%0d tiles, %0d tile beats, %0d voxel beats, %0d pass-through beats, %0d core resets",
-                    tiles_done, tile_beats, vox_beats, pt_beats, core_resets));
-     if (errors == 0 && tile_errors == 0) $display("BENCH PASS");
+--- /dev/null
++++ b/tb/sfp_lane_tb.sv
+@@ -0,0 +1,460 @@
++`timescale 1ns / 1ps
++
++// Lane testbench that drives tokens in a chosen order and checks the saturated tile on the drain link.
++module sfp_lane_tb;
++
++  import sfp_pkg::*;
++
++  // CASE FILES
++  localparam int MAX_CASES = 16;
++  localparam int CASE_WORDS = 4;
++  localparam int MAX_TOKENS = 32768;
++  localparam int BEATS = 256;
++
++  logic [31:0]  case_mem [MAX_CASES * CASE_WORDS];
++  logic [147:0] token_mem [MAX_TOKENS];   // {moves off a limit, clamps, token}
++  logic [63:0]  tile_mem [MAX_CASES * BEATS];
++
++  localparam int CASE_SPLIT_TURNS = 0;
++  localparam int CASE_SPLIT_ENGINES = 1;
++  localparam int CASE_SPLIT_REVERSED = 2;
++  localparam int CASE_MIRROR_TURNS = 3;
++  localparam int CASE_MIRROR_ENGINES = 4;
++  localparam int CASE_LAST_CLAMP = 5;
++  localparam int CASE_ROW_REPEATS = 6;
++  localparam int CASE_PLAIN = 7;
++
++  // SETTINGS
++  real period_ns = 0.943;
++  real skew_ns = 0.09;
++  string test = "order";
++  int unsigned seed = 1;
++  int errors = 0;
++  localparam int RESET_CYCLES = 48;
++  localparam int CLEAR_CYCLES = 64;
++
++  // CLOCK
++  logic clk = 1'b0;
++  longint cycle = 0;
++
++  initial begin
++    real high_ns;
++    void'($value$plusargs("period_ns=%f", period_ns));
++    skew_ns = period_ns / 10.0;
++    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
++    forever begin
++      #(high_ns) clk = 1'b0;
++      #(period_ns - high_ns) clk = 1'b1;
++    end
++  end
++
++  always @(posedge clk) cycle <= cycle + 1;
++
++  // DUT
++  logic             rst_n = 1'b0;
++  logic             tok_valid = 1'b0;
++  wire              tok_ready;
++  logic [TOK_W-1:0] tok_data = '0;
++  wire              drn_valid;
++  logic             drn_ready = 1'b0;
++  wire  [63:0]      drn_data;
++  wire              drn_spare;
++  wire  [3:0]       scan_out;
++
++  sfp_lane dut (
++    .clk       (clk),
++    .rst_n     (rst_n),
++    .tok_valid (tok_valid),
++    .tok_ready (tok_ready),
++    .tok_data  (tok_data),
++    .drn_valid (drn_valid),
++    .drn_ready (drn_ready),
++    .drn_data  (drn_data),
++    .drn_spare (drn_spare),
++    .scan_en   (1'b0),
++    .scan_in   (4'd0),
++    .scan_out  (scan_out)
++  );
++
++  // REPORTING
++  task automatic fail(input string message);
++    errors++;
++    if (errors <= 25) $display("[%0d] ERROR %s", cycle, message);
++  endtask
++
++  task automatic note(input string message);
++    $display("[%0d] %s", cycle, message);
++  endtask
++
++  task automatic check(input bit condition, input string message);
++    if (!condition) fail(message);
++  endtask
++
++  // CASE RECORDS
++  function automatic int first_token_of(input int c);
++    return int'(case_mem[c * CASE_WORDS]);
++  endfunction
++
++  function automatic int token_count_of(input int c);
++    return int'(case_mem[c * CASE_WORDS + 1]);
++  endfunction
++
++  function automatic bit flag_of(input int c);
++    return case_mem[c * CASE_WORDS + 2][0];
++  endfunction
++
++  function automatic int pass_of(input int c);
++    return int'(case_mem[c * CASE_WORDS + 2][15:8]);
++  endfunction
++
++  function automatic int differing_case_of(input int c);
++    return case_mem[c * CASE_WORDS + 3] == 32'hFFFF_FFFF ? -1 : int'(case_mem[c * CASE_WORDS + 3]);
++  endfunction
++
++  function automatic int tile_differences(input int a, input int b);
++    int count = 0;
++    for (int n = 0; n < BEATS; n++) begin
++      if (tile_mem[a * BEATS + n][31:0] != tile_mem[b * BEATS + n][31:0]) count++;
++      if (tile_mem[a * BEATS + n][63:32] != tile_mem[b * BEATS + n][63:32]) count++;
++    end
++    return count;
++  endfunction
++
++  // RESET MONITOR
++  // drn_spare is 0 from the second clk edge with rst_n low. tok_ready is low
++  // in reset and through the 64-cycle clear after it.
++  bit judged = 1'b0;
++  int reset_edges = 0;
++  int release_cycles = 0;
++
++  always @(negedge clk) begin
++    if (judged) begin
++      if (reset_edges >= 2 && drn_spare !== 1'b0) fail("drn_spare high in reset");
++      if (reset_edges >= 2 && drn_valid !== 1'b0) fail("drn_valid high in reset");
++      if (reset_edges >= 1 && tok_ready !== 1'b0) fail("tok_ready high in reset");
++      if (rst_n && release_cycles <= CLEAR_CYCLES && tok_ready) fail($sformatf("tok_ready high %0d cycles after reset", release_cycles));
++    end
++    reset_edges = rst_n ? 0 : reset_edges + 1;
++    release_cycles = rst_n ? release_cycles + 1 : 0;
++  end
++
++  // DRAIN LINK
++  typedef enum int {READY_ON, READY_RANDOM, READY_MANUAL} ready_mode_t;
++
++  ready_mode_t ready_mode = READY_ON;
++  int     ready_percent = 50;
++  int     expected_tiles [$];
++  int     beat_index = 0;
++  int     tiles_done = 0;
++  int     tile_errors = 0;
++  bit     stalled = 1'b0;
++  logic [64:0] stalled_beat;
++  logic   spare_before = 1'b0;
++  bit     link_free_before = 1'b1;
++
++  always @(posedge clk) begin
++    #(skew_ns);
++    case (ready_mode)
++      READY_ON: drn_ready = 1'b1;
++      READY_RANDOM: drn_ready = $urandom_range(0, 99) < ready_percent;
++      default: ;
++    endcase
++  end
++
++  task automatic check_beat(input int c, input int n);
++    logic [63:0] expected;
++    expected = tile_mem[c * BEATS + n];
++    if (drn_spare !== flag_of(c)) fail($sformatf("case %0d beat %0d: drn_spare %b, expected %b", c, n, drn_spare, flag_of(c)));
++    for (int h = 0; h < 2; h++) begin
++      if (drn_data[32 * h +: 32] !== expected[32 * h +: 32]) begin
++        tile_errors++;
++        fail($sformatf("case %0d row %0d column %0d: %h, expected %h", c, n >> 2, 2 * (n & 3) + h,
++                       drn_data[32 * h +: 32], expected[32 * h +: 32]));
++      end
++    end
++  endtask
++
++  always @(negedge clk) begin
++    if (judged && reset_edges == 0) begin
++      // a beat waits under drn_valid until it is taken
++      if (stalled && (drn_valid !== 1'b1 || {drn_spare, drn_data} !== stalled_beat)) fail("drain beat changed while stalled");
++
++      // the spare bit is loaded with a beat and holds otherwise
++      if (release_cycles > 1 && drn_spare !== spare_before && !(drn_valid && link_free_before)) begin
++        fail($sformatf("drn_spare changed to %b without a beat load", drn_spare));
++      end
++
++      if (drn_valid && drn_ready) begin
++        if (expected_tiles.size() == 0) fail($sformatf("drain beat %0d with no tile outstanding", beat_index));
++        else check_beat(expected_tiles[0], beat_index);
++        beat_index++;
++        if (beat_index == BEATS) begin
++          beat_index = 0;
++          tiles_done++;
++          if (expected_tiles.size() != 0) begin
++            note($sformatf("tile of case %0d done, drn_spare %b", expected_tiles[0], flag_of(expected_tiles[0])));
++            void'(expected_tiles.pop_front());
++          end
++        end
++      end
++    end
++    stalled = drn_valid === 1'b1 && !drn_ready;
++    stalled_beat = {drn_spare, drn_data};
++    spare_before = drn_spare;
++    link_free_before = !drn_valid || drn_ready;
++  end
++
++  // TOKEN PORT
++  // Clamps, and adds that move a sum off a limit, by the distance in tokens
++  // to the last token on the same row.
++  int  tokens_taken = 0;
++  int  row_taken [64];
++  int  cover_clamp [4] = '{0, 0, 0, 0};
++  int  cover_back [4] = '{0, 0, 0, 0};
++  bit  tile_closed = 1'b0;                // end of tile taken, drain not ended
++  int  closed_beats = 0;
++  logic [147:0] presented;
++
++  function automatic int distance_bin(input int distance);
++    return distance >= 4 ? 3 : distance - 1;
++  endfunction
++
++  task automatic open_tile();
++    tokens_taken = 0;
++    for (int row = 0; row < 64; row++) row_taken[row] = -1000;
++  endtask
++
++  always @(negedge clk) begin
++    if (judged && reset_edges == 0) begin
++      if (tile_closed && tok_ready) begin
++        check(tiles_done * BEATS + beat_index >= closed_beats + BEATS - 1,
++              $sformatf("tok_ready high after end of tile with %0d beats left", closed_beats + BEATS - tiles_done * BEATS - beat_index));
++        tile_closed = 1'b0;
++      end
++      if (tok_valid && tok_ready) begin
++        if (tok_data[1:0] == KIND_EOT) begin
++          tile_closed = 1'b1;
++          closed_beats = (tiles_done + expected_tiles.size() - 1) * BEATS;
++        end else begin
++          int row;
++          row = int'(tok_data[7:2]);
++          if (presented[144]) cover_clamp[distance_bin(tokens_taken - row_taken[row])]++;
++          if (presented[145]) cover_back[distance_bin(tokens_taken - row_taken[row])]++;
++          row_taken[row] = tokens_taken;
++          tokens_taken++;
++        end
++      end
++    end
++  end
++
++  // Present one token from posedge + skew and wait for its transfer.
++  task automatic send(input logic [147:0] word);
++    bit taken;
++    presented = word;
++    tok_data = word[TOK_W-1:0];
++    tok_valid = 1'b1;
++    do begin
++      @(negedge clk);
++      taken = tok_ready;
++      @(posedge clk);
++      #(skew_ns);
++    end while (!taken);
++    tok_valid = 1'b0;
++  endtask
++
++  task automatic align();
++    @(posedge clk);
++    #(skew_ns);
++  endtask
++
++  // Tokens first to first + count - 1 of a case, with random valid gaps.
++  task automatic send_tokens(input int c, input int count, input int gap_percent);
++    for (int n = 0; n < count; n++) begin
++      if (gap_percent > 0) begin
++        while ($urandom_range(0, 99) < gap_percent) align();
++      end
++      send(token_mem[first_token_of(c) + n]);
++    end
++  endtask
++
++  // The drain's tile is expected once its end-of-tile token is on the pins.
++  task automatic run_case(input int c, input int gap_percent = 0);
++    note($sformatf("case %0d: pass %0d, %0d tokens, flag %b", c, pass_of(c), token_count_of(c), flag_of(c)));
++    align();
++    open_tile();
++    send_tokens(c, token_count_of(c), gap_percent);
++    expected_tiles.push_back(c);
++    send(148'(KIND_EOT));
++  endtask
++
++  task automatic wait_tiles();
++    wait (expected_tiles.size() == 0);
++    wait (!tile_closed);
++    align();
++  endtask
++
++  // RESETS
++  int resets = 0;
++
++  task automatic lane_reset();
++    rst_n = 1'b0;
++    repeat (RESET_CYCLES) @(posedge clk);
++    #(skew_ns);
++    rst_n = 1'b1;
++    resets++;
++    expected_tiles.delete();
++    beat_index = 0;
++    tile_closed = 1'b0;
++    tok_valid = 1'b0;
++  endtask
++
++  task automatic power_up();
++    rst_n = 1'b0;
++    repeat (8) @(posedge clk);
++    judged = 1'b1;
++    repeat (RESET_CYCLES) @(posedge clk);
++    #(skew_ns);
++    rst_n = 1'b1;
++    repeat (CLEAR_CYCLES + 8) @(posedge clk);
++  endtask
++
++  // TESTS
++  // Both bricks split at z = 8 give lane 1 tokens of both signs from engines
++  // 0 and 1, so the order of the two engines decides some sums.
++  task automatic test_order();
++    int differences;
++    int compared [2] = '{CASE_SPLIT_ENGINES, CASE_MIRROR_ENGINES};
++    foreach (compared[n]) begin
++      int c;
++      c = compared[n];
++      check(differing_case_of(c) >= 0, $sformatf("case %0d gives the same tile as every earlier order", c));
++      if (differing_case_of(c) >= 0) begin
++        differences = tile_differences(c, differing_case_of(c));
++        note($sformatf("cases %0d and %0d: two orders of pass %0d differ in %0d sums", differing_case_of(c), c, pass_of(c), differences));
++        check(differences > 0, "case data gives no two orders with different sums");
++      end
++    end
++
++    ready_percent = 70;
++    ready_mode = READY_RANDOM;
++    run_case(CASE_SPLIT_TURNS);
++    run_case(CASE_SPLIT_ENGINES, 10);
++    run_case(CASE_SPLIT_REVERSED, 30);
++    run_case(CASE_MIRROR_TURNS, 10);
++    run_case(CASE_MIRROR_ENGINES);
++
++    // row repeats 1, 2 and 3 tokens after a clamp, without gaps
++    ready_mode = READY_ON;
++    run_case(CASE_ROW_REPEATS);
++    wait_tiles();
++    for (int d = 0; d < 3; d++) check(cover_back[d] > 0, $sformatf("no sum moved off a limit %0d tokens after the row's last add", d + 1));
++  endtask
++
++  // Hold the last beat of the next tile until the drain has ended behind it.
++  bit last_beat_waited = 1'b0;
++
++  task automatic hold_last_beat(input int cycles);
++    ready_mode = READY_MANUAL;
++    drn_ready = 1'b1;
++    wait (beat_index == BEATS - 1 && drn_valid);
++    align();
++    drn_ready = 1'b0;
++    for (int n = 0; n < cycles; n++) begin
++      @(negedge clk);
++      if (tok_ready && drn_valid && !drn_ready) last_beat_waited = 1'b1;
++    end
++    align();
++    ready_mode = READY_ON;
++  endtask
++
++  task automatic test_spare();
++    int start;
++
++    // the only clamp on the last token, then a tile without one
++    note("clamp on the last token, last beat held past the drain");
++    fork
++      run_case(CASE_LAST_CLAMP);
++      hold_last_beat(200);
++    join
++    run_case(CASE_PLAIN, 20);
++    wait_tiles();
++    check(last_beat_waited, "the last beat never waited after the drain ended");
++
++    // reset once the first clamping token is in
++    note("reset after the first clamp");
++    start = first_token_of(CASE_SPLIT_ENGINES);
++    align();
++    open_tile();
++    for (int n = 0; n < token_count_of(CASE_SPLIT_ENGINES); n++) begin
++      send(token_mem[start + n]);
++      if (token_mem[start + n][144]) begin
++        note($sformatf("first clamping token is token %0d", n));
++        break;
++      end
++    end
++    repeat (16) @(posedge clk);
++    #(period_ns / 3.0);
++    lane_reset();
++    run_case(CASE_PLAIN);
++    wait_tiles();
++
++    // reset in a flagged drain, at beat 100
++    note("reset in a flagged drain");
++    ready_percent = 60;
++    ready_mode = READY_RANDOM;
++    fork
++      run_case(CASE_SPLIT_TURNS, 10);
++      begin
++        wait (expected_tiles.size() != 0 && beat_index == 100);
++        #(period_ns / 5.0);
++        lane_reset();
++      end
++    join
++    ready_mode = READY_ON;
++    run_case(CASE_PLAIN);
++    run_case(CASE_LAST_CLAMP);
++    wait_tiles();
++  endtask
++
++  // RUN
++  longint watchdog_ns = 200_000;
++
++  initial begin
++    void'($value$plusargs("test=%s", test));
++    void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
++    void'($urandom(seed));
++    $readmemh("tests/cases_saturate/lane_cases.hex", case_mem);
++    $readmemh("tests/cases_saturate/lane_tokens.hex", token_mem);
++    $readmemh("tests/cases_saturate/lane_tiles.hex", tile_mem);
++    note($sformatf("test %s, clk %0.3f ns, seed %0d", test, period_ns, seed));
++
++    power_up();
++    case (test)
++      "order": test_order();
++      "spare": test_spare();
++      default: fail({"unknown test ", test});
++    endcase
++
++    repeat (20) @(posedge clk);
++    $display("COVER clamp at row distance 1 %0d, 2 %0d, 3 %0d, 4 or more %0d",
++             cover_clamp[0], cover_clamp[1], cover_clamp[2], cover_clamp[3]);
++    $display("COVER moved off a limit at row distance 1 %0d, 2 %0d, 3 %0d, 4 or more %0d",
++             cover_back[0], cover_back[1], cover_back[2], cover_back[3]);
++    note($sformatf("%0d tiles, %0d resets", tiles_done, resets));
++    if (errors == 0 && tile_errors == 0) $display("BENCH PASS");
++    else begin
++      $display("%0d errors", errors);
++      $display("BENCH FAIL");
++    end
++    $finish;
++  end
++
++  initial begin
++    #(watchdog_ns * 1.0);
++    $display("[%0d] ERROR watchdog after %0d ns in test %s, %0d tiles done", cycle, watchdog_ns, test, tiles_done);
++    $display("BENCH FAIL");
++    $finish;
++  end
++
++endmodule

@@ -420,6 +420,240 @@ def check_frozen_runs(cols):
         print(f"{name}: {len(passes)} passes unchanged with saturating sums")
 
 
+# ORDER BOUNDS
+# The top's bench can't see the order in which a lane accepts its tokens. For
+# a lane whose sums depend on that order it checks each sum against the lowest
+# and highest value over all legal orders. Every add clamps through a
+# non-decreasing function of the sum, so a walk over the grid of engine heads
+# that keeps the lowest and highest sum at each point gives the bounds.
+def sum_orders(streams):
+    """(lowest, highest, may clamp, must clamp) of one sum over every interleaving of its addends."""
+    sizes = tuple(len(stream) for stream in streams)
+    prefix = [[0] for _ in streams]
+    for engine, stream in enumerate(streams):
+        for addend in stream:
+            prefix[engine].append(prefix[engine][-1] + addend)
+    states = {tuple(0 for _ in streams): (0, 0, True)}
+    may_clamp = False
+    for _ in range(sum(sizes)):
+        following = {}
+        for heads, (low, high, free) in states.items():
+            for engine, stream in enumerate(streams):
+                if heads[engine] == sizes[engine]:
+                    continue
+                addend = stream[heads[engine]]
+                step = heads[:engine] + (heads[engine] + 1,) + heads[engine + 1:]
+                exact = sum(prefix[e][h] for e, h in enumerate(step))
+                step_free = free and model.SUM_LOW <= exact <= model.SUM_HIGH
+                may_clamp |= free and not step_free
+                new_low, _ = model.clamped_add(low, addend)
+                new_high, _ = model.clamped_add(high, addend)
+                if step in following:
+                    old_low, old_high, old_free = following[step]
+                    following[step] = (min(old_low, new_low), max(old_high, new_high), old_free or step_free)
+                else:
+                    following[step] = (new_low, new_high, step_free)
+        states = following
+    low, high, free = states[sizes]
+    return low, high, may_clamp, not free
+
+
+def order_bounds(result, brick, cols):
+    """Lowest and highest tile over the legal orders; fails where a lane's flag depends on the order."""
+    low = [list(row) for row in result.sums]
+    high = [list(row) for row in result.sums]
+    streams = model.engine_tokens(result.regs, brick, cols)
+    for lane in range(model.LANES):
+        if result.order_free[lane]:
+            continue
+        addends = {}
+        for engine, stream in enumerate(streams):
+            for token in stream:
+                if lane not in token.lanes:
+                    continue
+                for column, addend in token.addends(lane).items():
+                    addends.setdefault((token.row, column), [[] for _ in streams])[engine].append(addend)
+        may_flag = must_flag = False
+        for (row, column), per_engine in addends.items():
+            lowest, highest, may_clamp, must_clamp = sum_orders([s for s in per_engine if s])
+            tile_column = model.LANE_COLS * lane + column
+            signed = model.wrap32(result.sums[row][tile_column])
+            assert lowest <= signed <= highest
+            low[row][tile_column] = lowest & 0xFFFFFFFF
+            high[row][tile_column] = highest & 0xFFFFFFFF
+            may_flag |= may_clamp
+            must_flag |= must_clamp
+        assert may_flag == must_flag == bool(result.lane_flags >> lane & 1), \
+            f"lane {lane} flag depends on the order"
+    return low, high
+
+
+def write_bounds(name, cols):
+    """Lowest then highest tile of each pass with an order-dependent lane, in pass order."""
+    bricks, passes = SATURATE_RUNS[name]()
+    words = []
+    for index, (brick, regs) in enumerate(passes):
+        result = model.Pass(regs, bricks[brick], cols, saturating=True)
+        if all(result.order_free):
+            continue
+        low, high = order_bounds(result, bricks[brick], cols)
+        words += model.tile_beats(low) + model.tile_beats(high)
+        spread = sum(a != b for row_low, row_high in zip(low, high) for a, b in zip(row_low, row_high))
+        print(f"{name:12s} {index:2d}  {spread} sums depend on the order")
+    write_words(os.path.join(SATURATE_CASES, f"{name}_bounds.hex"), words, 256, SATURATE_HEADER)
+
+
+# LANE CASES
+# The lane's own bench drives one lane with tokens in an order it chooses, so
+# the order is known. A case is a lane, a pass of the saturate run and an
+# order, or a cut of one lane's tokens. Its record holds the first token, the
+# token count, the flag (bit 0 of word 2), the pass (bits 15:8) and the order
+# (bits 23:16: 0 engines in turn, 1 engine by engine, 2 engines reversed,
+# 3 cut after the first clamp, 4 row 31 moved off a limit 1, 2 and 3 tokens
+# after a clamp), and in word 3 another case of the same pass
+# whose tile differs, or all ones. A token word adds to the 144 token bits a
+# bit for an add that clamps (144) and one for an add that moves a sum off a
+# limit (145).
+LANE_CASE_WORDS = 4
+LANE_TOKEN_WIDTH = 148
+
+
+def engine_by_engine(streams):
+    return [token for stream in streams for token in stream]
+
+
+def engines_reversed(streams):
+    return engine_by_engine(streams[::-1])
+
+
+def cut_after_clamp(lane):
+    """One engine's tokens up to and including the lane's first clamping add."""
+    def order(streams):
+        tokens = engine_by_engine(streams)
+        sums = {}
+        for count, (_, token) in enumerate(tokens, 1):
+            for column, addend in token.addends(lane).items():
+                sums[token.row, column], clamped = model.clamped_add(sums.get((token.row, column), 0), addend)
+                if clamped:
+                    return tokens[:count]
+        raise AssertionError("no clamp to cut after")
+    return order
+
+
+def moved_after_clamp(lane, row):
+    """Adds of the other sign 1, 2 and 3 tokens after a clamp on the row, then the rest by engine.
+
+    The forwarding paths of the lane are what a row repeated within three
+    tokens exercises, so each distance gets a clamp followed by an add that
+    moves the sum off the limit.
+    """
+    def order(streams):
+        tokens = engine_by_engine(streams)
+        rising = [item for item in tokens if item[1].row == row and item[1].factor > 0]
+        falling = [item for item in tokens if item[1].row == row and item[1].factor < 0]
+        fillers = [item for item in tokens if item[1].row != row]
+        sequence = []
+        sums = {}
+
+        def add(item):
+            clamped = []
+            if item[1].row == row:
+                for column, addend in item[1].addends(lane).items():
+                    sums[column], clamp = model.clamped_add(sums.get(column, 0), addend)
+                    if clamp:
+                        clamped.append(column)
+            sequence.append(item)
+            return clamped
+
+        for distance in (1, 2, 3):
+            clamped = []
+            while not clamped:
+                clamped = add(rising.pop(0))
+            for _ in range(distance - 1):
+                add(fillers.pop(0))
+            falling_item = next(item for item in falling if item[1].addends(lane).get(clamped[0], 0) < 0)
+            falling.remove(falling_item)
+            add(falling_item)
+        chosen = {id(item[1]) for item in sequence}
+        return sequence + [item for item in tokens if id(item[1]) not in chosen]
+    return order
+
+
+ORDERS = [model.engine_turns, engine_by_engine, engines_reversed]
+
+# (pass, lane, order) of the saturate run
+LANE_CASES = [
+    (6, 1, 0), (6, 1, 1), (6, 1, 2),
+    (7, 1, 0), (7, 1, 1),
+    (0, 0, 3),
+    (6, 1, 4),
+    (9, 0, 0),
+]
+
+
+def lane_case(regs, brick, cols, lane, order):
+    """Tokens of one lane in the given order, with the model's sums and flag."""
+    streams = engine_footprints(regs, brick, cols)
+    lane_streams = [[(fp, token) for fp, token in stream if lane in token.lanes] for stream in streams]
+    if order == 3:
+        accepted = cut_after_clamp(lane)(lane_streams)
+    elif order == 4:
+        accepted = moved_after_clamp(lane, 31)(lane_streams)
+    else:
+        accepted = ORDERS[order](lane_streams)
+    sums, flag = model.accumulate((token.row, token.addends(lane)) for _, token in accepted)
+
+    # token words with the clamp and move-off bits
+    words = []
+    replay = {}
+    for fp, token in accepted:
+        word = lane_token(fp, token, lane)
+        for column, addend in token.addends(lane).items():
+            before = replay.get((token.row, column), 0)
+            after, clamped = model.clamped_add(before, addend)
+            if clamped:
+                word |= 1 << 144
+            elif before in (model.SUM_LOW, model.SUM_HIGH) and after != before:
+                word |= 1 << 145
+            replay[token.row, column] = after
+        words.append(word)
+    beats = [sums[n >> 2][2 * (n & 3)] & 0xFFFFFFFF | (sums[n >> 2][2 * (n & 3) + 1] & 0xFFFFFFFF) << 32
+             for n in range(256)]
+    return words, beats, flag
+
+
+def build_lane(cols):
+    bricks, passes = saturate()
+    records = []
+    tokens = []
+    tiles = []
+    for index, (p, lane, order) in enumerate(LANE_CASES):
+        brick, regs = passes[p]
+        words, beats, flag = lane_case(regs, bricks[brick], cols, lane, order)
+        if order < 3:
+            reference = model.Pass(regs, bricks[brick], cols, saturating=True, order=ORDERS[order])
+            lane_sums = [row[model.LANE_COLS * lane:model.LANE_COLS * (lane + 1)] for row in reference.sums]
+            assert [beat >> 32 * h & 0xFFFFFFFF for beat in beats for h in range(2)] == \
+                [s for row in lane_sums for s in row]
+            assert flag == bool(reference.lane_flags >> lane & 1)
+        other = 0xFFFFFFFF
+        for earlier, (q, _, _) in enumerate(LANE_CASES[:index]):
+            if q == p and tiles[256 * earlier:256 * (earlier + 1)] != beats and other == 0xFFFFFFFF:
+                other = earlier
+        records += [len(tokens), len(words), int(flag) | p << 8 | order << 16, other]
+        clamps = sum(word >> 144 & 1 for word in words)
+        moved = sum(word >> 145 & 1 for word in words)
+        print(f"lane case {index}  pass {p:2d} lane {lane} order {order}  tokens {len(words):5d}  flag {int(flag)}"
+              f"  clamping adds {clamps}  moved off a limit {moved}"
+              f"  differs from case {'-' if other == 0xFFFFFFFF else other}")
+        tokens += words
+        tiles += beats
+    assert any(record != 0xFFFFFFFF for record in records[3::LANE_CASE_WORDS]), "no two orders differ"
+    write_words(os.path.join(SATURATE_CASES, "lane_cases.hex"), records, 32, SATURATE_HEADER)
+    write_words(os.path.join(SATURATE_CASES, "lane_tokens.hex"), tokens, LANE_TOKEN_WIDTH, SATURATE_HEADER)
+    write_words(os.path.join(SATURATE_CASES, "lane_tiles.hex"), tiles, 64, SATURATE_HEADER)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
@@ -433,6 +667,8 @@ def main():
         os.makedirs(SATURATE_CASES, exist_ok=True)
         for name in sorted(SATURATE_RUNS):
             build_saturating(name, cols)
+        write_bounds("saturate", cols)
+        build_lane(cols)
         check_frozen_runs(cols)
         return
 

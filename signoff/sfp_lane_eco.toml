@@ -53,6 +53,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.sv"]
 
+# The lane's own bench drives its token port in orders it chooses, so the
+# clamped sums that depend on the order are checked exactly there.
+[[extra_bench]]
+top = "sfp_lane_tb"
+files = ["build/eco/tb/sfp_lane_tb.sv"]
+plusargs = ["+test=order", "+test=spare"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
