@@ -50,8 +50,7 @@ place_inputs = flow/common.mk@PLACEMENT flow/$(1)/config.mk@PLACEMENT \
   flow/common/supply_connect.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/place.tcl)
 cts_inputs = flow/common.mk@CLOCK\ TREE flow/$(1)/config.mk@CLOCK\ TREE \
   flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/$(1)/func.sdc flow/$(1)/clock.tcl
-route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING $(wildcard flow/$(1)/global_route.tcl) \
-  $(if $(shell grep -l route_repair flow/$(1)/config.mk),flow/common/route_repair.tcl)
+route_inputs = flow/common.mk@ROUTING flow/$(1)/config.mk@ROUTING $(wildcard flow/$(1)/global_route.tcl)
 final_inputs = flow/common.mk@LAYOUT flow/$(1)/config.mk@LAYOUT
 
 define level_rules

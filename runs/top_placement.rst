@@ -79,3 +79,25 @@ targets check                   2 missed      met
 The trial's worst endpoint is the enable of engine 2's main gate. The trial
 stopped at global route. The port skew and the clock slew are judged only
 by sign-off, so they wait for the full run.
+
+The full run (top_13)
+---------------------
+
+``top_13`` (commit f7381a4 and earlier, ``lane_11`` views, the new supply
+grid) went from floorplan to detailed routing in one run. At global route
+setup was -1.26 ps (TNS -4.1 ps), with no hold violation and 25 slew
+violations, and 11,393 hold buffers after the tree. Detailed routing ended
+at 0 violations after 18 iterations (25,396, 3,125, 1,797, 89, then 12 or
+fewer), in 76 minutes with a 22.9 GB peak. The west-edge pins, which held
+15 violations in ``top_11``, routed clean.
+
+The stage then stopped on a hook that still named the repair script taken
+out after its failed trial on the lane, so the routed database was never
+written::
+
+    Error: detail_route.tcl, 73 couldn't read file "/work/main/flow/common/route_repair.tcl"
+
+The configuration line was left behind when that script was removed. It is
+gone now, and the top is routed again from global route. Nothing after
+detailed routing (extraction, sign-off, flat timing, the top's own checks)
+has run on the new grid and placement.

@@ -47,8 +47,6 @@ export FLOW_SDC = $(LEVEL_DIR)/func.sdc
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
-# Slew and timing are repaired once more on the extracted routing.
-export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 
 # LAYOUT
 # The lanes' layout comes from the routed lane.
