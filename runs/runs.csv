@@ -23,3 +23,4 @@ lane_10,sfp_lane,GDS and sign-off,81.756x163.62,21.8,0.0,7.6,0,0,6066.5,46550,,,
 lane_11,sfp_lane,GDS and sign-off,81.756x163.62,22.4,0.0,6.6,0,0,6067.1,46550,,,commit f743f05 plus a 10% slew margin at global route (rerun from global route); SIGNOFF PASS; power 39.06 mW
 eco_01,sfp_lane,ECO detailed route (stopped),81.756x163.62,,,,1928,5063,,,,,cone replacement on lane_11: 3032 cells removed and 3516 added; routing did not converge
 top_13,sfp_top,detailed route (database lost),370.224x264.33,-1.26,-4.1,met,0,0,,,,,lane_11 views and the new grid; GRT 25 slew violations, 11393 hold buffers; detailed route 0 violations in 76 min; stage failed afterwards on a hook naming a removed script, so 5_2_route.odb was not written
+eco_02,sfp_lane,ECO detailed route (not converged),81.756x163.62,,,,0,195,,,,,new cells spread by global placement with the old cells fixed; GRT overflow 0; detailed route stalled near 195 violations after iteration 6; flag path -58.5 ps before routing (placement parasitics)

@@ -524,6 +524,44 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# SPREADING
+# The centroids stack the new cells on the memories' read pins, and global
+# routing overflowed there. The global placer spreads the new cells from
+# their centroids at the lane's placement density, with every old cell held
+# FIRM so that it counts as fixed, and the old status is put back after.
+foreach inst $added {
+  set new_cell([$inst getId]) 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists new_cell([$inst getId])]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set held_at([$inst getId]) [$inst getLocation]
+  }
+}
+global_placement -skip_initial_place -routability_driven -density $::env(PLACE_DENSITY)
+set moved 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne $held_at([$inst getId])} {
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error ECO 20 "Global placement moved $moved held cells."
+}
+
+set spread 0.0
+foreach inst $added {
+  lassign [::inst_center $inst] x y
+  lassign $position([$inst getId]) first_x first_y
+  set spread [expr {$spread + (abs($x - $first_x) + abs($y - $first_y)) / double($units)}]
+  set position([$inst getId]) [list $x $y]
+}
+::eco_note "spreading: [llength $added] new cells placed around [llength $held] held cells,\
+  mean distance from the centroid [format %.1f [expr {$spread / [llength $added]}]] um"
+
 # CLOCK AND SCAN OF NEW REGISTERS
 # A new register hangs on the leaf of the nearest register that the patched
 # netlist clocks from the same net, and enters that register's chain just
@@ -621,7 +659,9 @@ proc ::reroute {nets name} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 30 -allow_congestion -verbose \
+  # Without -allow_congestion any overflow stops the script here, before
+  # the detailed router takes its 14 GB.
+  global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $::output_dir/${name}_congestion.rpt
 
   # Nets that keep their wires give up their guides, so that track
@@ -696,9 +736,11 @@ proc ::timing_note {stage} {
 foreach inst [$block getInsts] {
   set master_before([$inst getId]) [[$inst getMaster] getName]
 }
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+::timing_note "after repair, before the second route"
 set repaired {}
 foreach inst [$block getInsts] {
   set id [$inst getId]
