@@ -24,3 +24,4 @@ lane_11,sfp_lane,GDS and sign-off,81.756x163.62,22.4,0.0,6.6,0,0,6067.1,46550,,,
 eco_01,sfp_lane,ECO detailed route (stopped),81.756x163.62,,,,1928,5063,,,,,cone replacement on lane_11: 3032 cells removed and 3516 added; routing did not converge
 top_13,sfp_top,detailed route (database lost),370.224x264.33,-1.26,-4.1,met,0,0,,,,,lane_11 views and the new grid; GRT 25 slew violations, 11393 hold buffers; detailed route 0 violations in 76 min; stage failed afterwards on a hook naming a removed script, so 5_2_route.odb was not written
 eco_02,sfp_lane,ECO detailed route (not converged),81.756x163.62,,,,0,195,,,,,new cells spread by global placement with the old cells fixed; GRT overflow 0; detailed route stalled near 195 violations after iteration 6; flag path -58.5 ps before routing (placement parasitics)
+eco_03,sfp_lane,ECO repair route (stopped),81.756x163.62,-30.9,,8.4,0,13,,,,,every wire destroyed and the lane routed again in full after repair at global route: 0 router violations in 23 min; flag path -30.9 ps after routing (flow's own extraction); the repair after routing added 57 hold buffers at the flow's 15 ps margin and their reroute among kept wires stayed at 13 violations with the router at 24 GB; stopped by hand to keep the top's route alive

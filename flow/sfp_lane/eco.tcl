@@ -646,12 +646,30 @@ foreach inst $added {
 ::eco_note "placement: [llength $added] new cells legalized, 0 existing cells moved,\
   largest move [format %.1f $farthest] um"
 
-# ROUTING
-# The wires of every touched net are destroyed, and the global router routes
-# exactly the nets without wires, around the wires that stay. Its
-# incremental mode was not used: on this lane, with the routed nets' guides
-# loaded, it spent over ten minutes in maze routing without finishing, while
-# the plain run takes a few minutes.
+# ROUTING COMMANDS
+# Incremental detailed routing among the kept wires stalled near 195
+# violations in eco_02 (M1 and M2 spacing at the new cells' pins). The lane
+# routes clean from scratch in about 13 minutes, so every signal wire is
+# destroyed and the lane is routed again in full; only the few nets that a
+# repair after detailed routing touches are routed among kept wires.
+proc ::pin_access_arguments {} {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  return $arguments
+}
+
+proc ::detailed_route_all {name} {
+  set arguments [::pin_access_arguments]
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::output_dir/${name}_drc.rpt -verbose 1 {*}$arguments
+  return [detailed_route_num_drvs]
+}
+
 proc ::reroute {nets name} {
   foreach net $nets {
     puts $::log "rerouted $name [$net getName]"
@@ -663,10 +681,8 @@ proc ::reroute {nets name} {
   # the detailed router takes its 14 GB.
   global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $::output_dir/${name}_congestion.rpt
-
   # Nets that keep their wires give up their guides, so that track
-  # assignment covers only the nets the router routes. This halves the
-  # router's memory at its start, but not its peak in the first iteration.
+  # assignment covers only the nets the router routes.
   foreach net [$::block getNets] {
     if {[$net getWire] ne "NULL"} {
       foreach guide [$net getGuides] {
@@ -674,35 +690,18 @@ proc ::reroute {nets name} {
       }
     }
   }
-
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::output_dir/${name}_drc.rpt -verbose 1 {*}$arguments
-  set violations [detailed_route_num_drvs]
+  set violations [::detailed_route_all $name]
   ::eco_note "$name: [llength $nets] nets rerouted, $violations router violations"
   return $violations
 }
 
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
-      ::touch [$iterm getNet]
-    }
-  }
-}
-::reroute [lmap {id net} [array get touched_net] {set net}] route_1
-
-# TIMING AFTER THE FIRST ROUTE
+# TIMING COMMANDS
 # The sum registers' flow-only setup margin was held for this change, so it
 # is released here and the ECO closes at the clock's own uncertainty.
+set_propagated_clock [all_clocks]
 unset_clock_uncertainty -setup [get_pins -of_objects [get_cells $::env(SUM_REGISTERS)] -filter "name == CLK"]
 define_process_corner -ext_model_index 0 X
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc ::extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -727,31 +726,91 @@ proc ::timing_note {stage} {
     hold at fast [::slack -path_delay min -corner fast] ps, at slow [::slack -path_delay min -corner slow] ps"
 }
 
-::extract route_1
-::timing_note "after the first route"
-
-# REPAIR
-# Cells that repair adds or resizes are legalized alone, and their nets are
-# routed again.
-foreach inst [$block getInsts] {
-  set master_before([$inst getId]) [[$inst getMaster] getName]
-}
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-::timing_note "after repair, before the second route"
-set repaired {}
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {![info exists master_before($id)] || $master_before($id) ne [[$inst getMaster] getName]} {
-    lappend repaired $inst
-    puts $log "repaired [$inst getName] [[$inst getMaster] getName]"
+# Cells that a repair adds or resizes are legalized alone.
+proc ::snapshot {} {
+  array unset ::master_before
+  foreach inst [$::block getInsts] {
+    set ::master_before([$inst getId]) [[$inst getMaster] getName]
   }
 }
-::legalize $repaired
-::eco_note "repair: [llength $repaired] cells added or resized"
 
+proc ::repaired_since_snapshot {stage} {
+  set repaired {}
+  foreach inst [$::block getInsts] {
+    set id [$inst getId]
+    if {![info exists ::master_before($id)] || $::master_before($id) ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+      puts $::log "repaired $stage [$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  return $repaired
+}
+
+# GLOBAL ROUTE AND REPAIR
+# Repair runs on global-route parasitics before the detailed router, as in
+# the flow, so that the detailed router runs once on the repaired netlist.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      ::touch [$iterm getNet]
+    }
+  }
+}
+foreach {id net} [array get touched_net] {
+  puts $log "rerouted route_1 [$net getName]"
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+::eco_note "routing: wires of $destroyed nets destroyed, [array size touched_net] of them touched by the change"
+
+pin_access {*}[::pin_access_arguments]
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $output_dir/route_1_congestion.rpt
+estimate_parasitics -global_routing
+::timing_note "after global route, before repair"
+
+::snapshot
+repair_design_helper
+set repaired [::repaired_since_snapshot design]
+global_route -start_incremental
+::legalize $repaired
+global_route -end_incremental -congestion_report_file $output_dir/repair_design_congestion.rpt
+estimate_parasitics -global_routing
+::eco_note "repair_design at global route: [llength $repaired] cells added or resized"
+
+::snapshot
+repair_timing_helper
+set repaired [::repaired_since_snapshot timing]
+global_route -start_incremental
+::legalize $repaired
+global_route -end_incremental -congestion_report_file $output_dir/repair_timing_congestion.rpt
+estimate_parasitics -global_routing
+::eco_note "repair_timing at global route: [llength $repaired] cells added or resized"
+::timing_note "after repair at global route"
+
+# DETAILED ROUTE
+set violations [::detailed_route_all route_1]
+::eco_note "route_1: all nets routed, $violations router violations"
+::extract route_1
+::timing_note "after the first detailed route"
+
+# REPAIR AFTER ROUTING
+# Only what extraction shows failing is repaired, and only its nets are
+# routed again. Hold is repaired here without the flow's margin: in eco_03
+# that margin added 150 hold buffers on paths that already met hold, and
+# routing them among the kept wires took the router to 24 GB.
+::snapshot
+repair_design_helper
+repair_timing_helper -setup
+repair_timing -hold -hold_margin 0 -verbose
+set repaired [::repaired_since_snapshot routed]
+::legalize $repaired
+::eco_note "repair after routing: [llength $repaired] cells added or resized"
 array unset touched_net
 foreach inst $repaired {
   foreach iterm [$inst getITerms] {
@@ -760,7 +819,6 @@ foreach inst $repaired {
     }
   }
 }
-set violations [detailed_route_num_drvs]
 if {[llength $repaired]} {
   set violations [::reroute [lmap {id net} [array get touched_net] {set net}] route_2]
 }
