@@ -32,14 +32,15 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
-  final-top reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
+  final-top repair-top eco-lane-views eco-top handoff reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
   signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread eco-lane
 all: place-lane place-top
 
 # STAGE KEYS
 # A key changes only with the content of the stage's own inputs, and each
 # stage also waits for the one before it. The top's synthesis reads the lane
-# as a black box, so the lane's views count from its floorplan on.
+# as a black box, but its database keeps the lane's LEF master through every
+# later stage, so the lane's views count from synthesis on.
 synth_inputs = designs/$(1).json $(call design_files,$(1)) \
   flow/common.mk@SYNTHESIS flow/$(1)/config.mk@DESIGN \
   flow/common/clk_gate_icg.v flow/common/design_files.py '$(DONT_USE)'
@@ -55,7 +56,7 @@ final_inputs = flow/common.mk@LAYOUT flow/$(1)/config.mk@LAYOUT
 
 define level_rules
 build/$(1)/synth.key: FORCE | $(3)
-	@flow/common/stage_key.sh $$@ $(call synth_inputs,$(1))
+	@flow/common/stage_key.sh $$@ $(call synth_inputs,$(1)) $(2)
 build/$(1)/floorplan.key: FORCE | $(3)
 	@flow/common/stage_key.sh $$@ $(call floorplan_inputs,$(1)) $(2)
 build/$(1)/place.key: FORCE
@@ -142,6 +143,25 @@ build/sfp_lane/abstract.done: build/sfp_lane/abstract.key build/sfp_lane/$(lane_
 
 FORCE:
 
+# TOP ROUTE REPAIR
+# Setup and slew that fail after detailed routing are repaired on the routed
+# top as a stage of its own, which rereads the layout with the current lane
+# view. Its database and GDS are the top's sign-off files.
+top_repair = $(CURDIR)/build/sfp_top/repair
+repair-top: build/sfp_top/repair.done
+build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tcl
+	rm -rf $(top_repair)
+	mkdir -p $(top_repair)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk \
+	  WORK_HOME=$(top_repair) RESULTS_DIR=$(top_repair)/results LOG_DIR=$(top_repair)/logs \
+	  REPORTS_DIR=$(top_repair)/reports OBJECTS_DIR=$(top_repair)/objects \
+	  NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+	  run do-gds REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
+	  REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_repair.tcl RUN_LOG_NAME_STEM=repair
+	touch $@
+
 # TARGETS CHECK
 targets-%: build/%/checks.done flow/check_targets.tcl
 	$(call orfs,$*) run CHECK_STAGE=3_place \
@@ -196,7 +216,7 @@ ir-spread: flow/common/ir_spread.tcl
 	status=$$?; cat $(ir_spread_dir)/ir_spread.log; exit $$status
 
 # SATURATING-SUM ECO SOURCES
-# The frozen RTL and bench stay as they are. The ECO's RTL and bench patches
+# The frozen RTL, bench and constraints stay as they are. The ECO's patches
 # are applied to copies under build/eco, with design files that name them.
 eco = build/eco
 define eco_bench
@@ -208,15 +228,19 @@ json.dump(design, sys.stdout, indent=2)
 endef
 export eco_bench
 eco-sources: $(eco)/sources.done
-$(eco)/sources.done: eco/saturate.patch $(wildcard eco/saturate_tb.patch) designs/sfp_lane.json \
-  designs/sfp_top.json $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(eco)/rtl $(eco)/tb
-	mkdir -p $(eco)
+$(eco)/sources.done: eco/saturate.patch $(wildcard eco/saturate_tb.patch) eco/saturate_sdc.patch \
+  designs/sfp_lane.json designs/sfp_top.json $(wildcard rtl/*.sv tb/*.sv) \
+  flow/sfp_top/func.sdc flow/sfp_top/shift.sdc
+	rm -rf $(eco)/rtl $(eco)/tb $(eco)/flow
+	mkdir -p $(eco)/flow/sfp_top
 	cp -r rtl tb $(eco)/
+	cp flow/sfp_top/func.sdc flow/sfp_top/shift.sdc $(eco)/flow/sfp_top/
 	patch -p1 -d $(eco) < eco/saturate.patch
 	if [ -f eco/saturate_tb.patch ]; then patch -p1 -d $(eco) < eco/saturate_tb.patch; fi
+	patch -p1 -d $(eco) < eco/saturate_sdc.patch
 	for level in sfp_lane sfp_top; do \
-	  sed -e 's|"rtl/|"$(eco)/rtl/|' -e 's|"tb/|"$(eco)/tb/|' designs/$$level.json | \
+	  sed -e 's|"rtl/|"$(eco)/rtl/|' -e 's|"tb/|"$(eco)/tb/|' \
+	    -e 's|"flow/sfp_top/\([a-z]*\.sdc\)"|"$(eco)/flow/sfp_top/\1"|' designs/$$level.json | \
 	    python3 -c "$$eco_bench" > $(eco)/$$level.json; \
 	done
 	touch $@
@@ -245,6 +269,50 @@ $(eco)/sfp_lane/eco.done: $(eco)/sources.done build/sfp_lane/final.done flow/sfp
 	  ECO_NETLIST=$(eco_lane)/results/1_2_yosys.v ECO_OUTPUT_DIR=$(eco_lane)/results \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_lane/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(eco_orfs) do-gds
+	touch $@
+
+# SATURATING-SUM LANE VIEWS
+# The ECO'd lane's LEF and Liberty, one session a corner as for
+# abstract-lane, written into build/eco/sfp_lane.
+eco_lane_views = $(eco)/sfp_lane/sfp_lane.lef $(eco)/sfp_lane/sfp_lane_slow.lib \
+  $(eco)/sfp_lane/sfp_lane_fast.lib $(eco)/sfp_lane/sfp_lane_typical.lib
+eco-lane-views: $(eco)/sfp_lane/abstract.done
+$(eco)/sfp_lane/abstract.done: $(eco)/sfp_lane/eco.done flow/common/abstract.tcl
+	for corner in slow fast typical; do \
+	  $(eco_orfs) run CORNERS=$$corner ABSTRACT_STAGE=6_final \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	@for view in $(eco_lane_views); do \
+	  test -f $$view || { echo "$$view was not written"; exit 1; }; \
+	done
+	touch $@
+
+# SATURATING-SUM TOP ECO
+# eco.tcl repairs the repaired, routed top against the ECO'd lane's views and the
+# ECO's constraints, and the GDS merges the ECO'd lane's layout. The top's
+# RTL is unchanged, so its synthesized netlist is carried over for sign-off.
+eco_top = $(CURDIR)/$(eco)/sfp_top
+eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk \
+  DESIGN_JSON=$(CURDIR)/$(eco)/sfp_top.json \
+  LANE_DIR=$(eco_lane) \
+  WORK_HOME=$(eco_top) \
+  RESULTS_DIR=$(eco_top)/results \
+  LOG_DIR=$(eco_top)/logs \
+  REPORTS_DIR=$(eco_top)/reports \
+  OBJECTS_DIR=$(eco_top)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  'DONT_USE_CELLS=$(DONT_USE)'
+eco-top: $(eco)/sfp_top/eco.done
+$(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sfp_lane/eco.done \
+  $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl
+	rm -rf $(eco_top)
+	mkdir -p $(eco_top)/results
+	cp build/sfp_top/results/1_2_yosys.v $(eco_top)/results/
+	$(eco_top_orfs) run ECO_INPUT_DIR=$(CURDIR)/build/sfp_top/repair/results \
+	  ECO_OUTPUT_DIR=$(eco_top)/results ECO_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(eco_top_orfs) do-gds
 	touch $@
 
 # SATURATING-SUM TRIAL
@@ -330,15 +398,56 @@ build/flat_timing/%/exit: FORCE
 # Each level's chains are traced and shifted on its netlist. The top links the
 # lane's netlist for its four lanes.
 SCAN_LANE_NETLIST ?= build/sfp_lane/results/6_final.v
-SCAN_TOP_NETLIST ?= build/sfp_top/results/6_final.v
+SCAN_TOP_NETLIST ?= build/sfp_top/repair/results/6_final.v
 build/sfp_lane/results/6_final.v: build/sfp_lane/final.done
-build/sfp_top/results/6_final.v: build/sfp_top/final.done
+build/sfp_top/repair/results/6_final.v: build/sfp_top/repair.done
 
 scan-shift: scan-shift-lane scan-shift-top
 scan-shift-lane: $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
 	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift/sfp_lane sfp_lane $(SCAN_LANE_NETLIST)
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
 	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift/sfp_top sfp_top $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlists, SPEF, SDC and databases of both levels in one
+# folder, with MANIFEST.tsv naming the run behind each file. The target builds
+# nothing else: it fails on any missing or empty file and names it.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LANE ?= build/eco/sfp_lane
+HANDOFF_LANE_LOG ?= $(HANDOFF_LANE)/logs/eco.log
+HANDOFF_LANE_TARGET ?= eco-lane
+HANDOFF_VIEWS_TARGET ?= eco-lane-views
+HANDOFF_LANE_SDC ?= flow/sfp_lane
+HANDOFF_LANE_SIGNOFF ?= build/signoff/sfp_lane_eco
+HANDOFF_LANE_CONFIG ?= signoff/sfp_lane_eco.toml
+HANDOFF_TOP ?= build/eco/sfp_top
+HANDOFF_TOP_LOG ?= $(HANDOFF_TOP)/logs/eco.log
+HANDOFF_TOP_TARGET ?= eco-top
+HANDOFF_TOP_SDC ?= build/eco/flow/sfp_top
+HANDOFF_TOP_SDC_TARGET ?= eco-sources
+HANDOFF_TOP_SIGNOFF ?= build/signoff/sfp_top_eco
+HANDOFF_TOP_CONFIG ?= signoff/sfp_top_eco.toml
+
+handoff_item = --item $(1) $(2) '$(3)' $(4)
+handoff_lane_items = \
+  $(call handoff_item,sfp_lane.gds,$(HANDOFF_LANE)/results/6_final.gds,$(HANDOFF_LANE_TARGET),$(HANDOFF_LANE)/logs/6_1_merge.log) \
+  $(call handoff_item,sfp_lane.odb,$(HANDOFF_LANE)/results/6_final.odb,$(HANDOFF_LANE_TARGET),$(HANDOFF_LANE_LOG)) \
+  $(call handoff_item,sfp_lane.v,$(HANDOFF_LANE)/results/6_final.v,$(HANDOFF_LANE_TARGET),$(HANDOFF_LANE_LOG)) \
+  $(call handoff_item,sfp_lane.lef,$(HANDOFF_LANE)/sfp_lane.lef,$(HANDOFF_VIEWS_TARGET),$(HANDOFF_LANE)/logs/abstract_slow.log) \
+  $(foreach corner,slow typical fast,$(call handoff_item,sfp_lane_$(corner).lib,$(HANDOFF_LANE)/sfp_lane_$(corner).lib,$(HANDOFF_VIEWS_TARGET),$(HANDOFF_LANE)/logs/abstract_$(corner).log)) \
+  $(foreach corner,SS TT FF,$(call handoff_item,sfp_lane_$(corner).spef,$(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef,signoff run $(HANDOFF_LANE_CONFIG),$(HANDOFF_LANE_SIGNOFF)/report.json)) \
+  $(foreach mode,func shift,$(call handoff_item,sfp_lane_$(mode).sdc,$(HANDOFF_LANE_SDC)/$(mode).sdc,checkout,$(HANDOFF_LANE_SIGNOFF)/report.json)) \
+  $(call handoff_item,sfp_lane_signoff.json,$(HANDOFF_LANE_SIGNOFF)/report.json,signoff run $(HANDOFF_LANE_CONFIG),$(HANDOFF_LANE_SIGNOFF)/report.json)
+handoff_top_items = \
+  $(call handoff_item,sfp_top.gds,$(HANDOFF_TOP)/results/6_final.gds,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP)/logs/6_1_merge.log) \
+  $(call handoff_item,sfp_top.odb,$(HANDOFF_TOP)/results/6_final.odb,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP_LOG)) \
+  $(call handoff_item,sfp_top.v,$(HANDOFF_TOP)/results/6_final.v,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP_LOG)) \
+  $(foreach corner,SS TT FF,$(call handoff_item,sfp_top_$(corner).spef,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef,signoff run $(HANDOFF_TOP_CONFIG),$(HANDOFF_TOP_SIGNOFF)/report.json)) \
+  $(foreach mode,func shift,$(call handoff_item,sfp_top_$(mode).sdc,$(HANDOFF_TOP_SDC)/$(mode).sdc,$(HANDOFF_TOP_SDC_TARGET),$(HANDOFF_TOP_SIGNOFF)/report.json)) \
+  $(call handoff_item,sfp_top_signoff.json,$(HANDOFF_TOP_SIGNOFF)/report.json,signoff run $(HANDOFF_TOP_CONFIG),$(HANDOFF_TOP_SIGNOFF)/report.json)
+
+handoff: flow/common/handoff.py
+	flow/common/handoff.py --out $(HANDOFF_DIR) $(handoff_lane_items) $(handoff_top_items)
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each level,
@@ -348,6 +457,7 @@ signoff:
 	$(MAKE) final-lane
 	$(MAKE) abstract-lane LANE_VIEW_STAGE=6_final
 	$(MAKE) final-top
+	$(MAKE) repair-top
 	status=0; \
 	signoff run signoff/sfp_lane.toml || status=1; \
 	signoff run signoff/sfp_top.toml || status=1; \

@@ -1,0 +1,244 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# SESSION
+set input_dir $::env(REPAIR_INPUT_DIR)
+set output_dir $::env(REPAIR_OUTPUT_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $output_dir $reports_dir
+set log [open $output_dir/repair.log w]
+set start_time [clock seconds]
+
+proc ::note {text} {
+  puts "REPAIR: $text"
+  puts $::log $text
+  flush $::log
+}
+
+read_db $input_dir/6_final.odb
+set block [ord::get_db_block]
+
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+
+proc ::extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+::extract $::env(OBJECTS_DIR)/repair_start.spef
+
+# CONSTRAINTS
+# The SDC is read once the parasitics are in, so that its port budgets take
+# the mean clock arrival of the extracted tree, as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# TIMING COMMANDS
+proc ::slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc ::timing_note {stage} {
+  ::note "$stage: setup at slow [::slack -path_delay max -corner slow] ps,\
+    at fast [::slack -path_delay max -corner fast] ps,\
+    hold at fast [::slack -path_delay min -corner fast] ps, at slow [::slack -path_delay min -corner slow] ps"
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+      > $::reports_dir/repair_${stage}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+      > $::reports_dir/repair_${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports_dir/repair_${stage}_electrical.rpt
+}
+
+::timing_note before
+
+# INCREMENTAL GLOBAL ROUTE
+# The global router records the nets that repair and legalization change.
+# Every other net keeps its wires and its guides.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# NETLIST BEFORE REPAIR
+# Each cell's master and the net on each of its signal pins, so that added,
+# resized, removed and pin-swapped cells are all found afterwards.
+proc ::connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_before($name) [[$inst getMaster] getName]
+  set pins_before($name) [::connections $inst]
+}
+
+# REPAIR
+repair_design_helper
+# Rerouting the repaired nets took 13 ps back on the lane (eco_04),
+# so setup is repaired to a margin.
+set ::env(SETUP_SLACK_MARGIN) 10
+repair_timing_helper -setup
+repair_timing -hold -hold_margin 0 -verbose
+
+set added {}
+set resized {}
+set rewired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pins [::connections $inst]
+  if {![info exists master_before($name)]} {
+    lappend added $inst
+    puts $log "added $name [[$inst getMaster] getName]"
+    foreach {pin net} $pins {
+      set touched($net) 1
+    }
+    continue
+  }
+  if {$master_before($name) ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+    puts $log "resized $name $master_before($name) to [[$inst getMaster] getName]"
+    foreach {pin net} [concat $pins_before($name) $pins] {
+      set touched($net) 1
+    }
+  } elseif {$pins_before($name) ne $pins} {
+    incr rewired
+    puts $log "rewired $name"
+    foreach {pin net} [concat $pins_before($name) $pins] {
+      set touched($net) 1
+    }
+  }
+  unset master_before($name)
+}
+foreach name [array names master_before] {
+  puts $log "removed $name $master_before($name)"
+  foreach {pin net} $pins_before($name) {
+    set touched($net) 1
+  }
+}
+array unset touched {}
+::note "repair: [llength $added] cells added, [llength $resized] resized, $rewired rewired,\
+  [array size master_before] removed"
+array unset pins_before
+
+set touched_nets {}
+foreach name [lsort [array names touched]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend touched_nets $net
+  }
+}
+set changed [expr {[llength $touched_nets] > 0}]
+
+# LEGALIZATION
+# Only the cells that repair added or resized move. Every other placed cell
+# is locked while the detailed placer runs, and placed again after it.
+if {$changed} {
+  foreach inst [concat $added $resized] {
+    set movable([$inst getId]) 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getId])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      set locked_at([$inst getId]) [$inst getLocation]
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  set moved 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $locked_at([$inst getId])} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    utl::error FLW 962 "Legalization moved $moved locked cells."
+  }
+  check_placement -verbose
+  ::note "legalization: [expr {[llength $added] + [llength $resized]}] cells legalized,\
+    [llength $locked] locked cells in place"
+  array unset locked_at
+}
+
+# ROUTING
+# Only the touched nets lose their wires. Routing them among the kept wires
+# after their guides were dropped ended near 584,000 violations a fifth of
+# the way into the first pass (top_14, first repair), so every net keeps its
+# guide, as the flow's own incremental route does.
+if {$changed} {
+  foreach net $touched_nets {
+    puts $log "rerouted [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt
+
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_arguments $::env(DETAILED_ROUTE_ARGS)
+  } else {
+    set route_arguments {}
+    append_env_var route_arguments dbProcessNode -db_process_node 1
+    append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_arguments OR_SEED -or_seed 1
+    append_env_var route_arguments OR_K -or_k 1
+    append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend route_arguments -verbose 1
+  }
+  detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
+  set violations [detailed_route_num_drvs]
+  ::note "routing: [llength $touched_nets] nets rerouted, $violations router violations"
+  if {$violations > 0} {
+    utl::error FLW 963 "Detailed routing left $violations violations."
+  }
+
+  set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
+  if {$antenna_nets > 0} {
+    utl::error FLW 964 "$antenna_nets nets break the antenna rules."
+  }
+} else {
+  ::note "routing: repair changed nothing, no net rerouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# FINAL TIMING
+::extract $output_dir/6_final.spef
+::timing_note final
+
+# RESULTS
+write_db $output_dir/6_final.odb
+write_sdc -no_timestamp $output_dir/6_final.sdc
+write_verilog -remove_cells [find_physical_only_masters] $output_dir/6_final.v
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $output_dir/6_final.def
+::note "runtime: [expr {[clock seconds] - $start_time}] s"
+close $log
