@@ -1,38 +1,224 @@
 Speyeria-PRJ integration notes
 ===============================
 
-The projector is one top ``sfp_top`` with four placed copies of the hardened
-lane ``sfp_lane``. This note gives what a user of either level sees at its
-boundary: outline, pins, budgets, clocks and resets. The floorplans behind the
+One projector is the top ``sfp_top`` with four placed copies of the hardened
+lane ``sfp_lane``. A chip carries eight projectors, so it places eight copies
+of ``sfp_top`` as hard blocks, each with its own streams, APB port, clocks,
+resets and scan chains. This note gives what the chip sees at a projector's
+boundary and what the top sees at each lane. The floorplans behind the
 numbers are derived in the implementation notes (Speyeria-PRJ implementation
-notes). Ports and their behaviour are in the interface note (Speyeria-PRJ
-interface).
+notes, sections Lane floorplan and Top floorplan), and the behaviour of every
+port is in the interface note (Speyeria-PRJ interface).
+
+Each figure names the run it comes from. The run table and its records hold
+the runs, and ``signoff/pending`` holds every open miss. The memories have a
+typical timing and power view only, so every figure on a path through them,
+every power figure and every IR figure is an estimate.
 
 Outlines
 --------
 
-=========  ======================  ======================  ========  =========
-level      die (um)                core (um)               aspect    layers
-=========  ======================  ======================  ========  =========
-lane       81.756 x 163.62         (0.216, 0.54) to        1 : 2.0   M1 to M5
-                                   (81.54, 163.08)
-top        370.224 x 264.33        (0, 0.54) to            1.40 : 1  M1 to M7
-                                   (370.224, 263.79)
-=========  ======================  ======================  ========  =========
+=========  ===================  ==========================  ========  ========
+level      die (um)             core (um)                   aspect    layers
+=========  ===================  ==========================  ========  ========
+lane       81.756 x 163.62      (0.216, 0.54) to            1 : 2.0   M1 to M5
+                                (81.54, 163.08)
+top        370.224 x 264.33     (0, 0.54) to                1.40 : 1  M1 to M7
+                                (370.224, 263.79)
+=========  ===================  ==========================  ========  ========
 
-The lane blocks M1 to M5 over its whole outline in its abstract LEF and
-leaves M6 and M7 to the top. Its supply pins are its VDD and VSS straps on
-M5, 0.12 um wide at a 4.32 um pitch, which the top joins from its M6 straps.
-The lanes stand R0, in a row against the top's north core edge, with their
-lower left corners at x = 5.376, 97.92, 190.464 and 283.008 um and y = 100.17
-um, as placed in ``top_11``. Each x is rounded down to the 48 nm M5 pitch, so
-that the lanes' M5 pins stand on the top's tracks, and the channels between
-them are 10.788 um wide.
+Eight projectors take 8 x 97,861 um2, or 0.78 mm2, before any chip-level
+channel. The top leaves every layer above M7 to the chip. The lane blocks M1
+to M5 over its whole outline in its abstract LEF and leaves M6 and M7 to the
+top.
 
-Pin sides
----------
+The lanes stand R0 in a row against the top's north core edge, with their
+lower left corners at x = 5.376, 97.92, 190.464 and 283.008 um and
+y = 100.17 um (``top_13``, as in ``top_11``). Each x lies on the 48 nm M5
+pitch, so the lanes' M5 pins stand on the top's tracks, and the channels
+between lanes are 10.788 um wide.
 
-Lane pins are on the south edge on M5, at least four tracks apart:
+Top pins
+--------
+
+Spans are those placed in ``top_13``, from the pin regions of the top's pin
+script. North and south pins are on M7, west and east pins on M4 only.
+
+======================================  =====  =====  ==========================
+pins                                    edge   layer  span (um)
+======================================  =====  =====  ==========================
+``s_axis_vox_*``                        west   M4     y = 8.0 to 53.9
+``apb_*``, ``pclk``, ``presetn``,       west   M4     y = 62.8 to 98.1
+``irq``
+``m_axis_tile_*``                       east   M4     y = 72.9 to 98.1
+``pt_in_*``                             north  M7     x = 166.9 to 272.2
+``pt_out_*``                            south  M7     x = 237.8 to 368.2
+``clk`` (x = 7.76), ``rst_n``           south  M7     x = 1.1 to 43.0
+(x = 38.86), ``scan_*``
+======================================  =====  =====  ==========================
+
+The port budgets are those of the specification (Speyeria-PRJ projector
+specification, targets) and stand in the top's sign-off limits. Every budget
+is taken against the mean ``clk`` or ``pclk`` arrival at the top's own
+registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load:
+
+==========================================  ============  ==========
+ports                                       clock         delay (ps)
+==========================================  ============  ==========
+``s_axis_vox_*``, ``m_axis_tile_*``         ``clk``       472
+``pt_in_*``, ``pt_out_*``                   ``clk``       377
+``scan_in``, ``scan_out``, ``scan_en``      ``clk``       472
+(chain 23 on ``pclk``)
+``apb_*``                                   ``pclk``      4,500
+``irq``                                     ``pclk``      472
+``rst_n``, ``presetn``                      none          943, maximum
+                                                          delay only
+==========================================  ============  ==========
+
+In shift mode every data port is held to half the 10 ns shift period.
+
+Pass-through between projectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus enters on the north edge and leaves on the south edge two cycles
+later. The ``pt_in`` and ``pt_out`` spans overlap only from x = 237.8 to
+272.2 um, so two projectors stacked north to south need a chip-level jog
+for most of the 513 wires.
+
+The budgets alone do not close a direct link from one projector's ``pt_out``
+to the next one's ``pt_in``. Each side leaves the other 377 ps, and the two
+budgets together ask 161 ps more than the 915 ps that remain of the cycle
+after the 28 ps setup uncertainty. A direct link therefore closes only if the
+chip wire and the clock skew between the two projectors fit in the
+``pt_out`` setup slack plus the ``pt_in`` setup slack, less 161 ps. In
+``top_11`` at SS these slacks were 295.1 ps and -6.7 ps (sign-off timing
+table of ``top_11``), which leaves 127 ps. Where that is too little, the chip
+puts a register stage between the projectors, which adds one cycle to the
+chain. Hold needs nothing at chip level, because both sides close hold
+against an outside delay of 0 (96.5 ps and 21.9 ps in ``top_11`` at SS).
+
+Supplies and the chip grid
+--------------------------
+
+The top's supply pins are its M7 straps, 0.288 um wide at a 10.8 um pitch,
+VSS centred at x = 5.4 + 10.8k um and VDD at x = 5.816 + 10.8k um. Over each
+lane's memory column (lane x = 73.2 to 81.5 um) 0.544 um M7 pairs fill the
+gaps between the regular pairs. In the grid of the current configuration
+there are 55 M7 straps of each net, 34 regular and 21 over the memory
+columns. ``top_11`` had the 34 regular straps only.
+
+The chip grid must provide straps of both nets across the top's M7 straps, on
+M8 (the first horizontal layer above M7), at a 30 um pitch for each net, with
+a via at every crossing with an M7 strap of the same net. The top's IR
+analysis takes exactly these crossings as its feed points:
+
+=====  ==============================  =========================================
+net    chip straps, top coordinates    feed points
+=====  ==============================  =========================================
+VDD    y = 7.5 + 30k um, k = 0 to 8    495 (55 straps x 9), 306 in ``top_11``
+VSS    y = 22.5 + 30k um, k = 0 to 8   495 (55 straps x 9), 306 in ``top_11``
+=====  ==============================  =========================================
+
+A projector placed at another phase of the chip grid has other feed points,
+and its IR analysis must then be run again with them (``make power-sources``
+prints the list for the sign-off configuration). The analysis treats the feed
+points as ideal sources, so the chip grid's own drop adds to the figures
+below and is not part of the 2.5%.
+
+Inside the top, the lanes' supply pins are their M5 straps, 0.12 um wide at a
+4.32 um pitch (19 pin shapes a net). The top joins them from two sets of M6
+straps, 0.288 um wide, which cross each lane every 2.7 um.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 2.5% of 0.7 V per rail for both levels together,
+since their drops add. We give the lane 1.0% and the top 1.5%.
+
+====================================  =======  =============  ================
+figure                                share    VDD, VSS       run
+====================================  =======  =============  ================
+lane, sign-off                        1.0%     0.67%, 0.63%   ``lane_11``
+top, sign-off (lane load on one row)  1.5%     4.19%, 6.00%   ``top_11``
+top, lane load in place, old grid     1.5%     3.51%, 3.50%   ``top_11``
+top, lane load in place, new grid     1.5%     0.98%, 1.09%   ``top_11``, grid
+                                                              rebuilt
+====================================  =======  =============  ================
+
+The top's sign-off analysis ties each lane's supply to one row across the
+lane's middle, which is a fault of its load model (Speyeria-PRJ
+implementation notes, section Static IR drop). The own check
+``make ir-spread`` places each lane's power where the lane's own power table
+puts it. The new grid's figures were solved on the routed ``top_11`` with the
+grid rebuilt in the session, so they are estimates until a routed top with
+that grid is signed off. With the lane's own drop they add to 1.65% on VDD
+and 1.72% on VSS.
+
+Clocks
+------
+
+==========  ============  ===============================  ==================
+clock       period        mean arrival at the top's        top pin
+                          registers, SS / TT / FF (ps)
+==========  ============  ===============================  ==================
+``clk``     943 ps, 10    543.4 / 405.9 / 329.9            south, M7
+            ns in shift
+``pclk``    10 ns         135.3 / 97.5 / 76.4              west, M4
+==========  ============  ===============================  ==================
+
+The arrivals are from the ``top_11`` sign-off. ``pclk`` is asynchronous to
+``clk``. The port budgets are taken against these mean arrivals, so the chip
+must see each projector's ``clk`` pin as a sink with that insertion delay,
+and the skew between the projectors' ``clk`` pins adds to the link between
+them. Sign-off holds every port register's clock within 47.2 ps of the mean
+(5% of the cycle), which four registers missed in ``top_11`` (54.8 ps).
+
+Inside the top, each lane has one clock pin. The lane's views carry its own
+clock tree as the clock tree path, and the top's tree builder clocks each
+lane pin that much earlier. The lane's mean arrival at its own registers is
+277.6 ps at SS, 201.8 ps at TT and 159.1 ps at FF (``lane_11`` sign-off):
+
+=======  =====================  ====================
+corner   shortest path (ps)     longest path (ps)
+=======  =====================  ====================
+slow     159.1                  277.2
+typical  112.4                  205.4
+fast     85.6                   163.6
+=======  =====================  ====================
+
+These are the rising-edge clock tree paths of the ``lane_11`` views.
+
+Resets
+------
+
+Both top resets are active low and asynchronous, and reach only the reset
+synchronizers of both clocks. Their paths are bounded to 943 ps without a
+hold check. The minimum lengths are those of the interface note
+(Speyeria-PRJ interface, section Resets):
+
+=============  ==================================  ==========================
+reset          minimum length                      both clocks
+=============  ==================================  ==========================
+``rst_n``      48 ``clk`` cycles and 4 ``pclk``    must run during the reset
+               cycles
+``presetn``    4 ``pclk`` cycles and 48 ``clk``    must run during the reset
+               cycles
+=============  ==================================  ==========================
+
+The voxel stream's ``tready`` stays low for up to 80 ``clk`` cycles after
+``rst_n`` rises, while the lanes clear their memories. The pass-through
+stations have no reset, so the bus passes while a projector is in reset. A
+reset is required after scan shift, because shift writes the lane memories at
+random.
+
+Inside the top, each lane's ``rst_n`` is synchronous. The top drives it from
+one register per lane (``lane_rst_n``), and the lane registers it again at
+its pins.
+
+Lane boundary
+-------------
+
+Every lane pin is on the south edge on M5, at least four tracks apart:
 
 =======================================  ==================  =================
 pins                                     share of the edge   x (um)
@@ -45,110 +231,207 @@ pins                                     share of the edge   x (um)
 ``drn_spare``, ``drn_data[63:0]``
 =======================================  ==================  =================
 
-Top pins:
+Every lane port is registered next to its pins on both sides. Lane k's token
+comes from ``tok_slice`` k, whose registers stand under lane k's token pins,
+and the drain goes to the input registers of ``drain_collect``.
 
-===========================================  =========  ======  =====================
-pins                                         edge       layer   span
-===========================================  =========  ======  =====================
-``s_axis_vox_*``                             west       M4, M6  band, lower 62%
-``apb_*``, ``pclk``, ``presetn``, ``irq``    west       M4, M6  band, upper 36%
-``m_axis_tile_*``                            east       M4, M6  band
-``pt_in_*``                                  north      M7      over lanes 1 and 2
-``pt_out_*``                                 south      M7      east of the banks
-``clk``, ``rst_n``, ``scan_*``               south      M7      x = 1 to 43 um
-===========================================  =========  ======  =====================
+Port budgets
+~~~~~~~~~~~~
 
-The band is the strip below the lanes, from the south core edge to 2 um below
-the lanes. ``pclk`` and ``presetn`` stand with the APB pins, because every
-register they reach is in ``apb_regs`` at the west edge.
+The lane was closed to the budgets below (``lane_11``, SIGNOFF PASS). Every
+port has a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load, and every delay is
+taken against the mean ``clk`` arrival at the lane's own registers. In
+functional mode the budget is 0 to 472 ps, which gives each side half the
+cycle less the uncertainty, and in shift mode 0 to 5,000 ps.
 
-Lane port budgets
------------------
+The slacks were measured in the flat timing of ``top_11`` with ``lane_09``
+(both levels' netlists and SPEF, the top's SDC), read through each lane's
+pins. The worst lane is named.
 
-Every lane port is registered next to its pins on both sides of the boundary:
-the token comes from ``tok_slice`` k, whose registers the top places under
-lane k's token pins, and the drain goes to the input registers of
-``drain_collect``. The lane therefore needs little of the
-cycle at its pins, and the top needs most of it for the drain's run to the east
-end of the band. We give each side half of the cycle less the uncertainty:
+========================================  ===  ======================  =====================
+pins                                      dir  setup, SS (ps)          hold, FF (ps)
+========================================  ===  ======================  =====================
+``tok_valid``, ``tok_data[143:0]``        in   75.2 (``u_lane0``)      60.9 (``u_lane1``)
+``tok_ready``                             out  175.7 (``u_lane0``)     66.9 (``u_lane1``)
+``drn_ready``                             in   208.1 (``u_lane0``)     65.6 (``u_lane1``)
+``drn_valid``, ``drn_data[63:0]``         out  153.7 (``u_lane0``)     62.0 (``u_lane3``)
+``rst_n``                                 in   500.7 (``u_lane3``)     65.7 (``u_lane1``)
+``scan_in[3:0]``                          in   4,284.7 in shift        83.5 (``u_lane0``)
+                                               (``u_lane3``)
+``scan_out[3:0]``                         out  4,453.7 in shift        93.2 (``u_lane0``)
+                                               (``u_lane3``)
+========================================  ===  ======================  =====================
 
-=======================  =========  =========  ===============================
-ports                    input      output     against
-=======================  =========  =========  ===============================
-all, mode ``func``       0 to 472   0 to 472   mean ``clk`` arrival, ps
-all, mode ``shift``      0 to 5000  0 to 5000  mean ``clk`` arrival, ps
-=======================  =========  =========  ===============================
+* The worst token path runs from ``u_slice0`` into ``u_lane0``'s token
+  registers. In ``top_11`` slice 0 sat 81 um from its lane's pins, and the
+  top now fixes the slice registers under their lane's token pins.
+* ``drn_spare`` is not timed in the frozen design, because the top's SDC
+  holds it at 0 where the lane ties it low.
+* ``scan_en`` is held by case analysis in both modes, so no path through it
+  is timed. The lanes' ``scan_in`` and ``scan_out`` are setup false paths in
+  functional mode (about 300 um from the south edge to the lanes and back,
+  with no function in that mode), and hold stays timed.
 
-Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF. The budgets stand in the
-lane's own sign-off configuration, since they are not among the locked limits.
+The whole flat run, by mode and corner (``top_11`` with ``lane_09``):
 
-What the budgets leave each side, at placement (slow corner, ideal clocks):
+=====  ======  ==========  =========  ======
+mode   corner  setup (ps)  hold (ps)  result
+=====  ======  ==========  =========  ======
+func   SS      -24.6       14.0       FAIL
+shift  SS      706.4       14.0       PASS
+func   FF      149.3       1.6        PASS
+shift  FF      827.0       1.6        PASS
+=====  ======  ==========  =========  ======
 
-* Token link, outside: a slice register's clock to output and under 20 um of
-  wire with one buffer, about 100 ps against 472 ps. Inside: the input buffer
-  and the ``tok_in`` registers at the pins, under 100 ps against 443 ps.
-* Drain link, inside: the lane's registered outputs leave 170 to 210 ps after
-  the clock edge, against 443 ps. Outside: lane 0's drain pins are about
-  250 um from the east end of the band, and the top has the 472 ps of the
-  output budget for that wire and the collector's setup.
-* ``drn_ready`` is the tightest. Inside the lane it reaches the memories' read
-  address through about seven gates after the 472 ps budget, with 17 ps of
-  slack at placement (-3.9 ps on an earlier netlist). Registering
-  ``drn_ready`` at the lane's pins would free it.
+The only miss is the top's own path in ``u_fp_gen``, which its sign-off
+reports at the same figure. Paths inside the lanes keep 44.7 ps of setup at
+SS and 4.0 ps of hold at FF.
 
-These are first figures, from the top floorplan before the top was placed.
-The top's placed timing against the lane's views checks them from the other
-side.
+Scan
+----
 
-Clocks and resets at the boundary
----------------------------------
+A projector has 24 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Lane
+k's chains are top chains 4k to 4k+3, wired port to pin with no logic
+between, so a lane's chains never mix with the top's clock trees and no
+lockup latch is needed. Every chain has a buffer at its ``scan_in`` and
+``scan_out`` pin.
 
-* The lane has one clock, ``clk``, 943 ps in ``func`` and 10 ns in
-  ``shift``. Its views are written from the routed lane with extracted
-  parasitics, one corner a session and without a driving cell. They carry
-  the lane's own insertion delay as its clock tree path, and the top's tree
-  builder clocks each lane's pin that much earlier:
+=========  ========  ======  =======  ========
+chains     clock     flops   inverts  run
+=========  ========  ======  =======  ========
+0 to 15    ``clk``   970     no       ``top_11`` with ``lane_09``
+16         ``clk``   1,773   yes      ``top_11``
+17 to 22   ``clk``   1,774   no       ``top_11``
+23         ``pclk``  373     yes      ``top_11``
+=========  ========  ======  =======  ========
 
-  ======  ===================  ===================
-  corner  shortest path (ps)   longest path (ps)
-  ======  ===================  ===================
-  slow    162                  277
-  fast    87                   164
-  ======  ===================  ===================
+The lane alone traces four chains of 970 flops in ``lane_11`` as well. The
+flops of each clock domain are ordered by clock branch along a serpentine of
+5.4 um row bands and cut into equal chains, so the order inside a chain is
+that of the netlist.
 
-* The lane's ``rst_n`` is synchronous: the top drives it from one register
-  per lane (``lane_rst_n``), and the lane registers it again at its pins.
-* ``scan_en`` reaches the lanes directly from the top's port. Lane k's chains
-  are top chains 4k to 4k+3, wired port to pin with no logic between, so a
-  lane's chains never mix with the top's clock trees and no lockup latch is
-  needed at the boundary. Every chain has a buffer at its ``scan_in`` and
-  ``scan_out`` pin. The lanes' chains hold 970 flops each and keep their
-  polarity from ``scan_in`` to ``scan_out``. In functional mode the top's
-  SDC makes the lanes' scan ports setup false paths, because they carry no
-  function there and the lane's view times them without the ``scan_en``
-  condition.
-* The top's ``rst_n`` and ``presetn`` are asynchronous and reach only the
-  reset synchronizers of both clocks. Their paths are bounded to 943 ps with
-  no hold check. Paths between ``pclk`` and ``clk`` are bounded the same way.
+Shift mode holds ``scan_en`` at 1, runs every clock at 10 ns and opens every
+clock gate. Both resets are held inactive during shift. ``make scan-shift``
+traces every chain of both netlists through buffers, inverters and the
+lanes' hierarchy, and writes the chain table (index, length, inversion,
+clock) to ``build/scan_shift/LEVEL/chains.txt``. It then shifts a
+pseudo-random pattern through every chain in Icarus, with ``pclk`` 3 ns
+behind ``clk``, and compares each output with the pattern delayed by the
+chain's length. ``SCAN_LANE_NETLIST`` and ``SCAN_TOP_NETLIST`` select the
+netlists. Only shift is checked, and no capture pattern has been run.
 
-Hold margin
------------
+Power in the workload
+---------------------
 
-The flow repairs hold with 15 ps of margin at the fast corner. Hold inside a
-block reads 4 to 6 ps worse in flat timing across both levels than alone, and
-the lane's memory inputs need about 50 ps each at every corner. The lane keeps
-2 um of free rows in front of the memory pins for those buffers. At the top,
-each bank pair's 11 um channel keeps 7 um of rows for the banks' hold buffers.
+Power is that of the bench's sustained workload (2,972 lane tokens per 1,000
+cycles over 76.6 us), at the typical corner with ``clk`` at 943 ps.
 
-What is built
--------------
+=========================  ===========  ===========================
+figure                     power (mW)   run
+=========================  ===========  ===========================
+lane                       39.06        ``lane_11``
+of which lane memories     28.2         ``lane_11``
+projector, with four       225.2        ``top_11``, lanes at 39.07
+lanes                                   mW (``lane_09``)
+eight projectors           1,801        8 x ``top_11``
+=========================  ===========  ===========================
 
-* Both levels are synthesized, scanned, placed, given clock trees and
-  routed to GDS, with clock gates in.
-* The lane passes sign-off (run ``lane_09``), and its views are written
-  from that database.
-* The top is routed against those views (run ``top_11``) and fails sign-off
-  on setup, slew, IR drop and 15 routing violations at its west-edge pins.
-  The run table and ``signoff/pending`` carry the figures.
-* The lane's chains hold 970 flops each, the top's seven ``clk`` chains
-  1,774 and its ``pclk`` chain 373, which inverts from end to end.
+At 0.7 V a projector draws 322 mA and eight draw 2.57 A, which the chip grid
+delivers through 495 feed points a net for each projector. The workload's
+activity comes from a run without cell delays, so glitch power is left out.
+
+Saturating-sum ECO at the ports
+-------------------------------
+
+The ECO changes the lane only. Outline, pins, pin order and macro placement
+stay, the top's RTL is the same, and the top's floorplan stands. At the ports
+(Speyeria-PRJ interface, section Saturating sums):
+
+* A lane's ``drn_spare`` carries the tile's sticky overflow flag on every
+  beat of a clamped tile, where it was tied low. ``tuser[k]`` of the tile
+  stream is lane k's flag, and ``LANE_STATUS`` bit k in ``EVENTS`` is set by
+  it and can raise ``irq``.
+* The lane's timing views gain an arc to ``drn_spare``. The top's ECO
+  constraints drop the case analysis on ``u_lane*/drn_spare``, so the
+  collector's path from that pin is timed with the drain's 472 ps budget,
+  like ``drn_data``.
+* The flag and spare flops are scan flops, so the lane's chains hold two more
+  flops in all (3,882 instead of 3,880).
+
+Hand-off
+--------
+
+``make handoff`` copies the ECO'd design's views of both levels into one
+folder (``HANDOFF_DIR``, by default ``build/handoff``) and fails, copying
+nothing, if any file or the record of its run is missing or empty:
+
+=================================  ===============================================
+file                               content
+=================================  ===============================================
+``sfp_top.gds``, ``sfp_lane.gds``  layout, the top's with the lanes merged
+``sfp_lane.lef``                   the lane's abstract
+``sfp_lane_slow.lib``,             the lane's timing views, one a corner
+``sfp_lane_typical.lib``,
+``sfp_lane_fast.lib``
+``sfp_top.v``, ``sfp_lane.v``      final netlists
+``LEVEL_SS.spef``,                 parasitics of each level at each corner
+``LEVEL_TT.spef``,
+``LEVEL_FF.spef``
+``LEVEL_func.sdc``,                constraints of each level and mode
+``LEVEL_shift.sdc``
+``sfp_top.odb``, ``sfp_lane.odb``  the ECO databases
+``LEVEL_signoff.json``             each level's sign-off report
+``MANIFEST.tsv``                   size, SHA-256, source and run of every file
+=================================  ===============================================
+
+The manifest names the commit of the checkout (and whether it had
+uncommitted changes), each level's sign-off verdict, and for every file the
+make target or sign-off command that made it, with its stage log or sign-off
+report and date. A file that a sign-off run read is compared with the hash
+that run recorded, so a view rebuilt after sign-off is marked there. The
+``HANDOFF_`` variables point the target at another build, for example the
+frozen one.
+
+* The three SPEF files of a level are the same extraction, because the kit
+  has one set of RC rules for every corner.
+* The SDC files read the sign-off command's SDC library for the mean clock
+  arrival that every port budget is taken against. The sign-off folder of
+  each level keeps the resolved constraints of each mode and corner
+  (``timing/MODE/CORNER/effective.sdc``).
+
+Open items
+----------
+
+The design is not signed off. Each item below stands in ``signoff/pending``
+or comes from the run named.
+
+* The ECO'd lane has not been routed to the end. Its second run reached
+  global route without overflow and detailed routing stalled near 195
+  violations (``eco_02``). The ECO'd top, its sign-off, flat timing and scan
+  shift on the ECO'd netlists have not run.
+* Top setup at SS misses by 24.6 ps in ``u_fp_gen`` (``top_11``). The rebuilt
+  top met setup within 1.3 ps at global route (``top_13``), and it has not
+  been signed off.
+* Top slew: 164 pins over 0.32 ns at SS (``top_11``).
+* Top IR drop: sign-off reads 4.19% and 6.00% with its lane load model, and
+  the own check 3.51% and 3.50% on the ``top_11`` grid. The new grid's
+  0.98% and 1.09% are estimates until a routed top with it is signed off.
+* Top routing, LVS and DRC at the west-edge M6 pins (15 router violations,
+  2 shorts, 17 markers in ``top_11``). The pins are on M4 now, and
+  ``top_13`` routed without violation, but its database was lost.
+* Top port skew (54.8 ps against 47.2 ps at four registers) and one clock
+  pin's slew at TT (67.5 ps against 60 ps) in ``top_11``.
+* Token slices 0 and 3 and pass-through station 1 away from their pins in
+  ``top_11``. They are fixed in place since, and met the targets check in
+  the ``top_12`` trial.
+* The lane's sum-register margin, 189.5 ps against the 200 ps kept for the
+  ECO (``lane_11``).
+* ``top_11`` was signed off against the ``lane_09`` views and layout, while
+  the lane's current views and GDS are those of ``lane_11``. The hand-off's
+  hash check marks these files.
+* The pass-through link between two projectors has not been timed at chip
+  level, and ``pt_in`` missed setup by 6.7 ps in ``top_11``.
+* Only the scan shift is simulated. No capture pattern and no chain order
+  file for a tester is produced.
+* The memories have typical views only, so paths through them, power and IR
+  drop are estimates.
