@@ -144,9 +144,9 @@ build/sfp_lane/abstract.done: build/sfp_lane/abstract.key build/sfp_lane/$(lane_
 FORCE:
 
 # TOP ROUTE REPAIR
-# Setup and slew that fail after detailed routing are repaired on the routed
-# top as a stage of its own, which rereads the layout with the current lane
-# view. Its database and GDS are the top's sign-off files.
+# Setup, slew and failing hold after detailed routing, repaired on the routed
+# top as a stage of its own. Not yet part of the sign-off build: its detailed
+# route of the repaired nets did not converge on top_14.
 top_repair = $(CURDIR)/build/sfp_top/repair
 repair-top: build/sfp_top/repair.done
 build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tcl
@@ -288,7 +288,7 @@ $(eco)/sfp_lane/abstract.done: $(eco)/sfp_lane/eco.done flow/common/abstract.tcl
 	touch $@
 
 # SATURATING-SUM TOP ECO
-# eco.tcl repairs the repaired, routed top against the ECO'd lane's views and the
+# eco.tcl repairs the routed top against the ECO'd lane's views and the
 # ECO's constraints, and the GDS merges the ECO'd lane's layout. The top's
 # RTL is unchanged, so its synthesized netlist is carried over for sign-off.
 eco_top = $(CURDIR)/$(eco)/sfp_top
@@ -304,12 +304,12 @@ eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   'DONT_USE_CELLS=$(DONT_USE)'
 eco-top: $(eco)/sfp_top/eco.done
-$(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sfp_lane/eco.done \
+$(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/final.done $(eco)/sfp_lane/eco.done \
   $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl
 	rm -rf $(eco_top)
 	mkdir -p $(eco_top)/results
 	cp build/sfp_top/results/1_2_yosys.v $(eco_top)/results/
-	$(eco_top_orfs) run ECO_INPUT_DIR=$(CURDIR)/build/sfp_top/repair/results \
+	$(eco_top_orfs) run ECO_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
 	  ECO_OUTPUT_DIR=$(eco_top)/results ECO_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(eco_top_orfs) do-gds
@@ -398,9 +398,9 @@ build/flat_timing/%/exit: FORCE
 # Each level's chains are traced and shifted on its netlist. The top links the
 # lane's netlist for its four lanes.
 SCAN_LANE_NETLIST ?= build/sfp_lane/results/6_final.v
-SCAN_TOP_NETLIST ?= build/sfp_top/repair/results/6_final.v
+SCAN_TOP_NETLIST ?= build/sfp_top/results/6_final.v
 build/sfp_lane/results/6_final.v: build/sfp_lane/final.done
-build/sfp_top/repair/results/6_final.v: build/sfp_top/repair.done
+build/sfp_top/results/6_final.v: build/sfp_top/final.done
 
 scan-shift: scan-shift-lane scan-shift-top
 scan-shift-lane: $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
@@ -457,7 +457,6 @@ signoff:
 	$(MAKE) final-lane
 	$(MAKE) abstract-lane LANE_VIEW_STAGE=6_final
 	$(MAKE) final-top
-	$(MAKE) repair-top
 	status=0; \
 	signoff run signoff/sfp_lane.toml || status=1; \
 	signoff run signoff/sfp_top.toml || status=1; \

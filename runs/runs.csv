@@ -25,3 +25,7 @@ eco_01,sfp_lane,ECO detailed route (stopped),81.756x163.62,,,,1928,5063,,,,,cone
 top_13,sfp_top,detailed route (database lost),370.224x264.33,-1.26,-4.1,met,0,0,,,,,lane_11 views and the new grid; GRT 25 slew violations, 11393 hold buffers; detailed route 0 violations in 76 min; stage failed afterwards on a hook naming a removed script, so 5_2_route.odb was not written
 eco_02,sfp_lane,ECO detailed route (not converged),81.756x163.62,,,,0,195,,,,,new cells spread by global placement with the old cells fixed; GRT overflow 0; detailed route stalled near 195 violations after iteration 6; flag path -58.5 ps before routing (placement parasitics)
 eco_03,sfp_lane,ECO repair route (stopped),81.756x163.62,-30.9,,8.4,0,13,,,,,every wire destroyed and the lane routed again in full after repair at global route: 0 router violations in 23 min; flag path -30.9 ps after routing (flow's own extraction); the repair after routing added 57 hold buffers at the flow's 15 ps margin and their reroute among kept wires stayed at 13 violations with the router at 24 GB; stopped by hand to keep the top's route alive
+top_14,sfp_top,GDS and sign-off (DRC stopped),370.224x264.33,-58.2,-9407,-2.0,0,0,,,,,top_13 rerouted from global route: router 0 violations in 81 min (23.3 GB); sign-off setup -58.2 ps at 632 endpoints (pt_in to station 1 and engine tokens to the slices); 50 slew pins; port skew 66.6 ps at 258 registers; lane master in the database is lane_09's; routing and LVS clean
+repair_r2,sfp_top,route repair (stopped),370.224x264.33,,,,0,593040,,,,,top_14 read from DEF with the lane_11 LEF; repair met setup on its estimate (137 added and 395 resized); detailed route 593040 violations at 20% of the first pass
+repair_r3,sfp_top,route repair (stopped),370.224x264.33,,,,0,584209,,,,,top_14 database as written; same repair; 584209 violations at 20% of the first pass
+repair_r4,sfp_top,route repair (stopped),370.224x264.33,,,,0,582987,,,,,incremental global route with every guide kept; 582987 violations at 20% of the first pass; cause open

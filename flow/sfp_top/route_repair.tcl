@@ -182,10 +182,10 @@ if {$changed} {
 }
 
 # ROUTING
-# Only the touched nets lose their wires. Routing them among the kept wires
-# after their guides were dropped ended near 584,000 violations a fifth of
-# the way into the first pass (top_14, first repair), so every net keeps its
-# guide, as the flow's own incremental route does.
+# Only the touched nets lose their wires. On top_14 the detailed router read
+# over half a million violations a fifth of the way into its first pass,
+# with the untouched nets' guides dropped and with them kept, and the cause
+# is still open.
 if {$changed} {
   foreach net $touched_nets {
     puts $log "rerouted [$net getName]"
