@@ -32,7 +32,8 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
 
 .PHONY: all sum-paths-lane synth-lane floorplan-lane place-lane abstract-lane early-lane early-top ci \
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
-  final-top repair-top eco-lane-views eco-top handoff reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
+  final-top repair-top eco-lane-views eco-top handoff eco-flat-timing eco-targets-lane eco-targets-top eco-scan-shift \
+  eco-scan-shift-lane eco-scan-shift-top eco-sum-paths reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
   signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread eco-lane
 all: place-lane place-top
 
@@ -360,9 +361,11 @@ early-top: build/sfp_top/synth.done
 # Both levels' final netlists and parasitics, as their sign-off runs write
 # them, in one sta session a mode and corner. The Liberty lists and the reset
 # inputs that may stand without an input delay come from the top's flow
-# configuration.
+# configuration. The ECO'd design is timed from its own sign-off folders with
+# the ECO's copies of the top's constraints, into a folder of its own.
 FLAT_LANE ?= build/signoff/sfp_lane
 FLAT_TOP ?= build/signoff/sfp_top
+FLAT_SDC_DIR ?= flow/sfp_top
 FLAT_THREADS ?= 2
 flat_sessions = func_SS shift_SS func_FF shift_FF
 flat_query = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -370,26 +373,36 @@ flat_query = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
 flat_lib_list = $(if $(filter SS,$(call flat_corner,$(1))),WC,BC)_NLDM_LIB_FILES
+flat_exits = $(foreach folder,build/flat_timing build/flat_timing_eco,$(flat_sessions:%=$(folder)/%/exit))
 
+build/flat_timing_eco/%: FLAT_LANE = build/signoff/sfp_lane_eco
+build/flat_timing_eco/%: FLAT_TOP = build/signoff/sfp_top_eco
+build/flat_timing_eco/%: FLAT_SDC_DIR = $(eco)/flow/sfp_top
+
+flat-timing: FLAT_DIR = build/flat_timing
 flat-timing: $(flat_sessions:%=build/flat_timing/%/exit)
+eco-flat-timing: FLAT_DIR = build/flat_timing_eco
+eco-flat-timing: $(flat_sessions:%=build/flat_timing_eco/%/exit)
+flat-timing eco-flat-timing:
 	@{ printf 'mode\tcorner\tsetup WNS (ps)\tsetup TNS (ps)\thold WNS (ps)\thold TNS (ps)\tunannotated\tunconstrained\tresult\tnotes\n'; \
 	  for session in $(flat_sessions); do \
-	    head -n 1 build/flat_timing/$$session/result.txt 2>/dev/null || \
+	    head -n 1 $(FLAT_DIR)/$$session/result.txt 2>/dev/null || \
 	      printf '%s\t%s\t-\t-\t-\t-\t-\t-\tFAIL\tno result\n' $${session%_*} $${session#*_}; \
-	  done; } > build/flat_timing/summary.tsv
-	@column -t -s "$$(printf '\t')" build/flat_timing/summary.tsv
+	  done; } > $(FLAT_DIR)/summary.tsv
+	@column -t -s "$$(printf '\t')" $(FLAT_DIR)/summary.tsv
 	@! grep -qvx 0 $^
 
 # A session's exit status is kept so that every session runs and the summary
-# shows them all.
-build/flat_timing/%/exit: FORCE
+# shows them all. Each session also writes lane_budgets.tsv, the slack at the
+# lanes' pins by port group against the lane's own port budgets.
+$(flat_exits): %/exit: FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	libs=$$($(call flat_query,$(call flat_lib_list,$*))) && \
+	libs=$$($(call flat_query,$(call flat_lib_list,$(notdir $*)))) && \
 	async=$$($(call flat_query,ASYNC_INPUTS)) && \
-	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$$libs" \
+	FLAT_MODE=$(call flat_mode,$(notdir $*)) FLAT_CORNER=$(call flat_corner,$(notdir $*)) FLAT_LIBS="$$libs" \
 	FLAT_MEMORIES="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
-	FLAT_LANE_DIR=$(FLAT_LANE) FLAT_TOP_DIR=$(FLAT_TOP) FLAT_SDC=flow/sfp_top/$(call flat_mode,$*).sdc \
+	FLAT_LANE_DIR=$(FLAT_LANE) FLAT_TOP_DIR=$(FLAT_TOP) FLAT_SDC=$(FLAT_SDC_DIR)/$(call flat_mode,$(notdir $*)).sdc \
 	FLAT_ASYNC_INPUTS="$$async" FLAT_REPORTS=$(@D) \
 	sta -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(@D)/sta.log 2>&1; \
 	echo $$? > $@
@@ -407,6 +420,38 @@ scan-shift-lane: $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb
 	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift/sfp_lane sfp_lane $(SCAN_LANE_NETLIST)
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
 	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift/sfp_top sfp_top $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+# SATURATING-SUM ECO CHECKS
+# The project's own checks on the ECO'd levels. The targets check also holds
+# every macro of the ECO'd lane to the closed lane's database.
+eco-targets-lane: $(eco)/sfp_lane/eco.done flow/check_targets.tcl
+	$(eco_orfs) run CHECK_STAGE=6_final TARGETS_CLOSED_ODB=$(CURDIR)/build/sfp_lane/results/6_final.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets_eco
+eco-targets-top: $(eco)/sfp_top/eco.done flow/check_targets.tcl
+	$(eco_top_orfs) run CHECK_STAGE=6_final TARGETS_CLOSED_ODB=$(CURDIR)/build/sfp_top/results/6_final.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets_eco
+
+# Chains are traced from the netlists, so the chains that the two new flops
+# join are shifted at their new lengths.
+$(eco)/sfp_lane/results/6_final.v: $(eco)/sfp_lane/eco.done
+$(eco)/sfp_top/results/6_final.v: $(eco)/sfp_top/eco.done
+eco-scan-shift: eco-scan-shift-lane eco-scan-shift-top
+eco-scan-shift-lane: $(eco)/sfp_lane/results/6_final.v flow/common/scan_shift.py tb/scan_shift_tb.sv
+	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift_eco/sfp_lane sfp_lane \
+	  $(eco)/sfp_lane/results/6_final.v
+eco-scan-shift-top: $(eco)/sfp_top/results/6_final.v $(eco)/sfp_lane/results/6_final.v \
+  flow/common/scan_shift.py tb/scan_shift_tb.sv
+	FLOW_HOME=$(FLOW_HOME) flow/common/scan_shift.py build/scan_shift_eco/sfp_top sfp_top \
+	  $(eco)/sfp_top/results/6_final.v $(eco)/sfp_lane/results/6_final.v
+
+# Every register of u_acc_rmw, the overflow flag with the sums, against the
+# 200 ps of design review R8 at the slow corner. The lane's func.sdc is read
+# as in the frozen check, so these registers carry the clock's own
+# uncertainty and not the flow's extra 200 ps.
+eco-sum-paths: $(eco)/sfp_lane/eco.done flow/common/sum_paths.tcl
+	$(eco_orfs) run SUM_STAGE=6_final SUM_MARGIN_PS=200 SUM_CORNER=slow \
+	  'SUM_REGISTER_CELLS=*u_acc_rmw.*' SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths_eco
 
 # HAND-OFF
 # GDS, LEF, Liberty, netlists, SPEF, SDC and databases of both levels in one

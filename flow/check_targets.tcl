@@ -112,6 +112,54 @@ foreach inst [$block getInsts] {
 }
 ::target misses [expr {$crowded == 0}] "no cell within 2 um of a macro ($crowded found)"
 
+# CLOSED MACRO PLACEMENT
+# An ECO database must keep every macro of the closed one, by name, master,
+# origin and orientation.
+set closed_odb ""
+if {[info exists ::env(TARGETS_CLOSED_ODB)]} {
+  set closed_odb $::env(TARGETS_CLOSED_ODB)
+}
+if {$closed_odb ne ""} {
+  proc ::macro_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+      }
+    }
+    return $places
+  }
+
+  if {![file isfile $closed_odb]} {
+    ::target misses 0 "closed database $closed_odb exists"
+  } else {
+    set closed_db [odb::dbDatabase_create]
+    odb::read_db $closed_db $closed_odb
+    set closed_places [::macro_places [[$closed_db getChip] getBlock]]
+    set places [::macro_places $block]
+    set added {}
+    foreach name [dict keys $places] {
+      if {![dict exists $closed_places $name]} {
+        lappend added $name
+      }
+    }
+    ::target misses [expr {[dict size $closed_places] > 0 && ![llength $added]}] \
+      "no macro beyond the [dict size $closed_places] of the closed database ([llength $added] added: [lrange $added 0 3])"
+    dict for {name closed} $closed_places {
+      set now missing
+      if {[dict exists $places $name]} {
+        lassign [dict get $places $name] master x y orient
+        set now [format "%s at (%.3f, %.3f) %s" $master [::um $x] [::um $y] $orient]
+      }
+      lassign $closed master x y orient
+      set was [format "%s at (%.3f, %.3f) %s" $master [::um $x] [::um $y] $orient]
+      set kept [expr {[dict exists $places $name] && [dict get $places $name] eq $closed}]
+      ::target misses $kept "$name as closed, $was (now $now)"
+    }
+    odb::dbDatabase_destroy $closed_db
+  }
+}
+
 # PINS
 proc ::pin_edge {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -248,7 +296,13 @@ set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
 if {$level eq "sfp_lane"} {
   # LANE OUTLINE
   ::target misses [expr {$aspect > 0.45 && $aspect < 0.55}] [format "outline near 1:2 (%.3f)" $aspect]
-  set report [open $::env(REPORTS_DIR)/start_utilization.txt]
+  # An ECO keeps the closed floorplan and has no floorplan report of its own,
+  # so the closed build's report is read.
+  set utilization_report $::env(REPORTS_DIR)/start_utilization.txt
+  if {![file exists $utilization_report] && $closed_odb ne ""} {
+    set utilization_report [file dirname [file dirname $closed_odb]]/reports/start_utilization.txt
+  }
+  set report [open $utilization_report]
   set utilization [string trim [read $report]]
   close $report
   ::target misses [expr {$utilization >= 50.5 && $utilization <= 53.5}] \

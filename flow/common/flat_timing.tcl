@@ -44,6 +44,58 @@ proc logged {log script} {
   }
 }
 
+proc finite {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+# The latest (max) or earliest (min) data arrival at a pin, of either edge.
+proc pin_arrival {pin side} {
+  set arrivals {}
+  foreach edge {rise fall} {
+    set arrival [finite [get_property $pin arrival_${side}_$edge]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$arrivals]
+}
+
+# The latest (max) or earliest (min) required time at a pin, from its slack
+# and arrival of each edge. The worst path at the pin can carry an exception
+# state (the clock crossings' set_max_delay) whose required time is not set
+# there, so that path is not used.
+proc pin_required {pin side} {
+  set requireds {}
+  foreach edge {rise fall} {
+    set arrival [finite [get_property $pin arrival_${side}_$edge]]
+    set slack [finite [get_property $pin slack_${side}_$edge]]
+    if {$arrival ne "" && $slack ne ""} {
+      lappend requireds [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+    }
+  }
+  if {![llength $requireds]} {
+    return ""
+  }
+  return [tcl::mathfunc::[expr {$side eq "max" ? "min" : "max"}] {*}$requireds]
+}
+
+# Keeps the lowest value seen for a key, with the pin it was seen at.
+proc keep_worst {table_name key value pin} {
+  upvar 1 $table_name table
+  if {$value eq ""} {
+    return
+  }
+  if {![dict exists $table $key] || $value < [lindex [dict get $table $key] 0]} {
+    dict set table $key [list $value $pin]
+  }
+}
+
 proc read_parasitics {log spef args} {
   set channel [open $spef]
   set header [read $channel 4096]
@@ -380,6 +432,168 @@ set status [catch {
     }
   }
   close $boundary
+
+  # LANE PORT BUDGETS
+  # Each lane pin is held to the delays that the lane's own sign-off set on
+  # its port, against the same reference register, now clocked through the
+  # top. The net across a pin is charged to the side that drives it, so the
+  # top's side is timed at the lane's loads of an input and at the top's
+  # loads of an output. The reference's early and late arrivals are used as
+  # the lane's sign-off uses them. No credit is taken for the clock path that
+  # both sides share, so one side can fall short while the flat slack through
+  # the pin is met.
+  set budget_sdc [require $::env(FLAT_LANE_DIR)/timing/$mode/$corner/effective.sdc]
+  set channel [open $budget_sdc]
+  set budget_lines [split [read $channel] \n]
+  close $channel
+
+  set lane_clocks {}
+  set lane_period ""
+  set budgets {}
+  foreach line $budget_lines {
+    set braced ""
+    set plain ""
+    regexp {\[get_ports (?:\{([^\}]+)\}|([^\s\[\]\{\}]+))\]$} $line -> braced plain
+    if {[regexp {^create_clock .*-period (\S+) } $line -> lane_period]} {
+      lappend lane_clocks {*}$braced$plain
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) } $line -> direction delay]} {
+      continue
+    }
+    set port $braced$plain
+    if {[llength $port] != 1 || [regexp {\s-(rise|fall)\s} $line]} {
+      error "budget line not understood: $line"
+    }
+    set braced_reference ""
+    set plain_reference ""
+    regexp {\s-reference_pin \[get_pins (?:\{([^\}]+)\}|(\S+))\]} $line -> braced_reference plain_reference
+    set reference $braced_reference$plain_reference
+    set sides {min max}
+    if {[regexp {\s-(min|max)\s} $line -> side]} {
+      set sides $side
+    }
+    foreach side $sides {
+      dict set budgets $port $side $delay
+    }
+    dict set budgets $port direction $direction
+    dict set budgets $port reference $reference
+  }
+
+  # The lane's SDC is written in its own time unit, found from its clock.
+  set period [get_property [get_clocks clk] period]
+  if {$lane_period eq "" || $lane_period <= 0} {
+    error "$budget_sdc has no clock period"
+  }
+  set scale [expr {$period / $lane_period}]
+  if {abs($scale - 1.0) > 1e-6 && abs($scale - 1000.0) > 1e-3} {
+    error "lane clock period $lane_period does not match clk ($period ps)"
+  }
+
+  set groups {}
+  set worst {}
+  foreach lane $lane_names {
+    set references {}
+    foreach pin [get_pins $lane/*] {
+      set port [string range [get_full_name $pin] [string length $lane/] end]
+      if {$port in $lane_clocks} {
+        continue
+      }
+      if {![dict exists $budgets $port min] || ![dict exists $budgets $port max]} {
+        error "$port of $lane has no budget in $budget_sdc"
+      }
+      set direction [dict get $budgets $port direction]
+      set low [expr {[dict get $budgets $port min] * $scale}]
+      set high [expr {[dict get $budgets $port max] * $scale}]
+      set reference [dict get $budgets $port reference]
+      if {![dict exists $references $reference]} {
+        if {$reference eq ""} {
+          dict set references $reference {0.0 0.0}
+        } else {
+          set reference_pin [sta::find_pin $lane/$reference]
+          if {$reference_pin eq "NULL"} {
+            error "reference pin $lane/$reference not found"
+          }
+          dict set references $reference [list [get_property $reference_pin arrival_min_rise] \
+            [get_property $reference_pin arrival_max_rise]]
+          puts [format "%s budget reference %s, %.1f to %.1f ps" $lane $reference \
+            {*}[dict get $references $reference]]
+        }
+      }
+      lassign [dict get $references $reference] early late
+
+      regexp {^[^_\[]+} $port prefix
+      set key [list [expr {$prefix eq $port ? $port : "${prefix}_*"}] $direction]
+      dict lappend groups $key [format "%.0f to %.0f" $low $high]
+
+      if {$direction eq "input"} {
+        set loads {}
+        foreach load [get_pins -quiet -of_objects [[$pin term] net]] {
+          if {[$load is_leaf] && [get_property $load direction] eq "input"} {
+            lappend loads $load
+          }
+        }
+      } else {
+        set loads {}
+        foreach top_port [get_ports -quiet -filter "direction == output" -of_objects [$pin net]] {
+          lappend loads [sta::find_pin [get_full_name $top_port]]
+        }
+        foreach load [get_pins -quiet -of_objects [$pin net]] {
+          if {[$load is_leaf] && [get_property $load direction] eq "input"} {
+            lappend loads $load
+          }
+        }
+      }
+      set name [get_full_name $pin]
+      foreach load $loads {
+        if {$direction eq "input"} {
+          set arrival [pin_arrival $load max]
+          if {$arrival ne ""} {
+            keep_worst worst [list $key setup] [expr {$late + $high - $arrival}] $name
+          }
+          set arrival [pin_arrival $load min]
+          if {$arrival ne ""} {
+            keep_worst worst [list $key hold] [expr {$arrival - $early - $low}] $name
+          }
+        } else {
+          set required [pin_required $load max]
+          if {$required ne ""} {
+            keep_worst worst [list $key setup] [expr {$required - $early - $period + $high}] $name
+          }
+          set required [pin_required $load min]
+          if {$required ne ""} {
+            keep_worst worst [list $key hold] [expr {$late - $low - $required}] $name
+          }
+        }
+        keep_worst worst [list $key flat_setup] [finite [get_property $load slack_max]] $name
+        keep_worst worst [list $key flat_hold] [finite [get_property $load slack_min]] $name
+      }
+    }
+  }
+
+  set channel [open $reports/lane_budgets.tsv w]
+  puts $channel [join {ports direction pins "budget (ps)" "top setup slack (ps)" "top hold slack (ps)"
+    "flat setup slack (ps)" "flat hold slack (ps)" "worst setup pin" "worst hold pin"} \t]
+  foreach key [lsort -index 1 [lsort -index 0 [dict keys $groups]]] {
+    set pin_budgets [dict get $groups $key]
+    set row [list {*}$key [llength $pin_budgets] [join [lsort -unique $pin_budgets] ", "]]
+    foreach measure {setup hold flat_setup flat_hold} {
+      if {[dict exists $worst [list $key $measure]]} {
+        lappend row [format %.1f [lindex [dict get $worst [list $key $measure]] 0]]
+      } else {
+        lappend row -
+      }
+    }
+    foreach measure {setup hold} {
+      if {[dict exists $worst [list $key $measure]]} {
+        lappend row [lindex [dict get $worst [list $key $measure]] 1]
+      } else {
+        lappend row -
+      }
+    }
+    puts $channel [join $row \t]
+  }
+  close $channel
 } message]
 
 # RESULT

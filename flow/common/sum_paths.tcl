@@ -23,25 +23,36 @@ if {$::env(SUM_STAGE) eq "6_final"} {
 }
 
 # SUM REGISTERS
-set sums [get_cells -hierarchical -filter "ref_name =~ *DFF* || ref_name =~ SDF*" *u_acc_rmw.row_sum*]
+# SUM_REGISTER_CELLS widens the set, as the ECO does to take in the overflow
+# flag beside the sums. SUM_CORNER restricts the paths to one corner.
+set pattern *u_acc_rmw.row_sum*
+if {[info exists ::env(SUM_REGISTER_CELLS)] && $::env(SUM_REGISTER_CELLS) ne ""} {
+  set pattern $::env(SUM_REGISTER_CELLS)
+}
+set sums [get_cells -hierarchical -filter "ref_name =~ *DFF* || ref_name =~ SDF*" $pattern]
 if {![llength $sums]} {
-  error "no sum register found"
+  error "no register matches $pattern"
+}
+set corner {}
+if {[info exists ::env(SUM_CORNER)] && $::env(SUM_CORNER) ne ""} {
+  set corner [list -corner $::env(SUM_CORNER)]
 }
 set margin $::env(SUM_MARGIN_PS)
 set report [open $::env(REPORTS_DIR)/sum_paths.txt w]
 
-set paths [find_timing_paths -to $sums -path_delay max -group_path_count 1 -sort_by_slack]
+set paths [find_timing_paths {*}$corner -to $sums -path_delay max -group_path_count 1 -sort_by_slack]
 set slack [get_property [lindex $paths 0] slack]
-puts $report "sum registers [llength $sums], worst slack into them $slack ps"
-report_checks -to $sums -path_delay max -format full_clock_expanded > $::env(REPORTS_DIR)/sum_paths_worst.txt
+set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+puts $report "registers matching $pattern [llength $sums], worst slack into them $slack ps at $endpoint"
+report_checks {*}$corner -to $sums -path_delay max -format full_clock_expanded > $::env(REPORTS_DIR)/sum_paths_worst.txt
 
 # MEMORY READ LEG
 set memories [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
-set legs [find_timing_paths -from $memories -to $sums -path_delay max -group_path_count 1 -sort_by_slack]
+set legs [find_timing_paths {*}$corner -from $memories -to $sums -path_delay max -group_path_count 1 -sort_by_slack]
 set leg_slack [get_property [lindex $legs 0] slack]
-puts $report "memory read to sum registers, worst slack $leg_slack ps"
+puts $report "memory read to those registers, worst slack $leg_slack ps"
 close $report
-puts "sum registers: worst slack $slack ps, memory read leg $leg_slack ps, margin $margin ps"
+puts "registers matching $pattern: worst slack $slack ps at $endpoint, memory read leg $leg_slack ps, margin $margin ps"
 
 if {$slack < $margin || $leg_slack < $margin} {
   puts "FAIL: a sum-register path keeps less than $margin ps"
