@@ -605,6 +605,41 @@ foreach cell $new_registers {
   ::eco_note "$cell clocked by [[[$inst findITerm CLK] getNet] getName], scan ahead of [$neighbour getName]"
 }
 
+# DELAYED FLAG CLOCK
+# The flag is set from the same adders as the sum registers, whose branch is
+# delayed by two buffers in the lane's clock plan (R8). On its undelayed
+# leaf the flag missed setup by 11.5 ps after routing (eco_04, path from the
+# select copies through the adder), so its clock pin gets the same two
+# buffers.
+set delayed_registers {u_acc_rmw.tile_overflow*}
+set delay_count 2
+set delay_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
+foreach cell $new_registers {
+  if {![string match $delayed_registers $cell]} {
+    continue
+  }
+  set clock_pin [$new_register($cell) findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$new_register($cell) getLocation] x y
+  for {set index 0} {$index < $delay_count} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master eco_flag_clock_delay_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set position([$buffer getId]) [::inst_center $buffer]
+    set delayed [odb::dbNet_create $block eco_flag_clock_delay_net_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    ::touch $net
+    set net $delayed
+    lappend added $buffer
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  ::touch $net
+  ::eco_note "$cell clock delayed by $delay_count [$delay_master getName]"
+}
+
 # LEGALIZATION
 # Only the given cells move. Every other placed cell is locked while the
 # detailed placer runs, and placed again after it.
@@ -783,8 +818,13 @@ global_route -end_incremental -congestion_report_file $output_dir/repair_design_
 estimate_parasitics -global_routing
 ::eco_note "repair_design at global route: [llength $repaired] cells added or resized"
 
+# The flag path met setup at global route with no margin, and lost 15 to
+# 30 ps to legalization and the detailed route (eco_04, eco_05), so setup
+# is repaired here to a margin.
 ::snapshot
+set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) 10
 set repaired [::repaired_since_snapshot timing]
 global_route -start_incremental
 ::legalize $repaired
