@@ -685,8 +685,7 @@ foreach inst $added {
 # Incremental detailed routing among the kept wires stalled near 195
 # violations in eco_02 (M1 and M2 spacing at the new cells' pins). The lane
 # routes clean from scratch in about 13 minutes, so every signal wire is
-# destroyed and the lane is routed again in full; only the few nets that a
-# repair after detailed routing touches are routed among kept wires.
+# destroyed and the lane is routed again in full.
 proc ::pin_access_arguments {} {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -703,31 +702,6 @@ proc ::detailed_route_all {name} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route -output_drc $::output_dir/${name}_drc.rpt -verbose 1 {*}$arguments
   return [detailed_route_num_drvs]
-}
-
-proc ::reroute {nets name} {
-  foreach net $nets {
-    puts $::log "rerouted $name [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # Without -allow_congestion any overflow stops the script here, before
-  # the detailed router takes its 14 GB.
-  global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $::output_dir/${name}_congestion.rpt
-  # Nets that keep their wires give up their guides, so that track
-  # assignment covers only the nets the router routes.
-  foreach net [$::block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-    }
-  }
-  set violations [::detailed_route_all $name]
-  ::eco_note "$name: [llength $nets] nets rerouted, $violations router violations"
-  return $violations
 }
 
 # TIMING COMMANDS
@@ -824,7 +798,6 @@ estimate_parasitics -global_routing
 ::snapshot
 set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper
-set ::env(SETUP_SLACK_MARGIN) 10
 set repaired [::repaired_since_snapshot timing]
 global_route -start_incremental
 ::legalize $repaired
@@ -834,34 +807,13 @@ estimate_parasitics -global_routing
 ::timing_note "after repair at global route"
 
 # DETAILED ROUTE
+# extract_parasitics drops the router's patches, which left 12,909 M2
+# min-area and 11,980 V1 enclosure errors in eco_06's GDS. Nothing is
+# extracted before the database is written, so timing after routing is
+# read from the written database only, and the repair at global route
+# carries the margin for it.
 set violations [::detailed_route_all route_1]
 ::eco_note "route_1: all nets routed, $violations router violations"
-::extract route_1
-::timing_note "after the first detailed route"
-
-# REPAIR AFTER ROUTING
-# Only what extraction shows failing is repaired, and only its nets are
-# routed again. Hold is repaired here without the flow's margin: in eco_03
-# that margin added 150 hold buffers on paths that already met hold, and
-# routing them among the kept wires took the router to 24 GB.
-::snapshot
-repair_design_helper
-repair_timing_helper -setup
-repair_timing -hold -hold_margin 0 -verbose
-set repaired [::repaired_since_snapshot routed]
-::legalize $repaired
-::eco_note "repair after routing: [llength $repaired] cells added or resized"
-array unset touched_net
-foreach inst $repaired {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
-      ::touch [$iterm getNet]
-    }
-  }
-}
-if {[llength $repaired]} {
-  set violations [::reroute [lmap {id net} [array get touched_net] {set net}] route_2]
-}
 if {$violations > 0} {
   utl::error ECO 18 "Detailed routing left $violations violations."
 }
@@ -875,14 +827,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# FINAL TIMING
-::extract 6_final
-::timing_note "final"
-report_checks -path_delay max -corner slow -to [get_cells u_acc_rmw.*] \
-  -format full_clock_expanded > $output_dir/acc_rmw_setup_slow.rpt
-report_checks -path_delay min -corner fast -format full_clock_expanded > $output_dir/hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $output_dir/electrical.rpt
-
 # RESULTS
 write_db $output_dir/6_final.odb
 write_sdc -no_timestamp $output_dir/6_final.sdc
@@ -890,5 +834,13 @@ write_verilog -remove_cells [find_physical_only_masters] $output_dir/6_final.v
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $output_dir/6_final.def
+
+# FINAL TIMING
+::extract 6_final
+::timing_note "final"
+report_checks -path_delay max -corner slow -to [get_cells u_acc_rmw.*] \
+  -format full_clock_expanded > $output_dir/acc_rmw_setup_slow.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded > $output_dir/hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $output_dir/electrical.rpt
 ::eco_note "runtime: [expr {[clock seconds] - $start_time}] s"
 close $log
