@@ -310,8 +310,8 @@ $(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/final.done $(eco)/sfp
 	rm -rf $(eco_top)
 	mkdir -p $(eco_top)/results
 	cp build/sfp_top/results/1_2_yosys.v $(eco_top)/results/
-	$(eco_top_orfs) run ECO_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
-	  ECO_OUTPUT_DIR=$(eco_top)/results ECO_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
+	$(eco_top_orfs) run REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
+	  REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(eco_top_orfs) do-gds
 	touch $@

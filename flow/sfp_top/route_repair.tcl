@@ -17,6 +17,9 @@ proc ::note {text} {
 
 read_db $input_dir/6_final.odb
 set block [ord::get_db_block]
+if {[llength [info procs ::check_views]]} {
+  ::check_views
+}
 
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
