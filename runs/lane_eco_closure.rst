@@ -76,8 +76,45 @@ DRC, routing, LVS              clean             fail (patches lost)
 =============================  ================  ====================
 
 The worst setup at SS is the flag path, so the ECO'd lane's setup slack
-into ``u_acc_rmw`` after routing is +9.2 ps. That is the figure design
-review R8 asked for in place of the frozen margin.
+into ``u_acc_rmw`` after routing is +9.2 ps in ``eco_06`` and +6.0 ps in
+``eco_07`` (below). That is the figure design review R8 asked for in place
+of the frozen margin.
+
+Sign-off of eco_07
+------------------
+
+``eco_07`` ran the committed script at 8 threads. Up to the first detailed
+route it gave the same figures as ``eco_06`` (0 router violations after six
+iterations, +6.0 ps on the flag path), and then wrote the database before
+the final extraction. We installed it as for ``eco_06`` and ran
+``signoff run signoff/sfp_lane_eco.toml``. All 29 checks passed, and the
+run failed only on its record check, since ``runs/signoff.csv`` had no row
+for the ECO configuration yet. The run with ``--record`` that followed wrote
+that row and gave ``SIGNOFF PASS sfp_lane_eco: 29 passed``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    ERROR record       error run: runs/signoff.csv has no row for sfp_lane_eco: run once with --record
+    figures: ... setup_slack_ns=0.006015 hold_slack_ns=0.008874 ... power_mw=39.285
+
+=============================  ================  ================  ================
+figure (sign-off)              ``lane_11``       ``eco_06``        ``eco_07``
+=============================  ================  ================  ================
+setup, SS                      +22.4 ps          +9.2 ps           +6.0 ps
+hold, FF                       +6.6 ps           +8.7 ps           +8.9 ps
+power, workload                39.06 mW          39.28 mW          39.29 mW
+cell area                      6,067 um2         6,119 um2         6,119 um2
+DRC, routing, LVS              clean             fail (patches)    clean
+mutants, all and control       29/30, 19/20      93.3%, 100%       93.3%, 100%
+=============================  ================  ================  ================
+
+The two mutants that survive in the ECO'd lane are reset mutants
+(``drain.sv`` line 55, ``rst`` stuck at 0 in ``u_drain.arrive``; and
+``tok_in.sv`` line 39, ``rst`` inverted in the token gate's enable). Both
+meet the limit, and neither has a test of its own yet.
 
 Not checked
 -----------

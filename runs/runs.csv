@@ -32,3 +32,4 @@ repair_r4,sfp_top,route repair (stopped),370.224x264.33,,,,0,582987,,,,,incremen
 eco_04,sfp_lane,ECO GDS-ready database,81.756x163.62,-11.5,,8.4,0,0,,,,,hold after routing repaired only where it fails; flag path -11.5 ps after the reroute of four resized cells (flow extraction)
 eco_05,sfp_lane,ECO second route (stopped),81.756x163.62,-30.5,,8.5,0,,,,,,flag clock behind two delay buffers; -30.5 ps after the first detailed route; superseded by eco_06
 eco_06,sfp_lane,ECO sign-off,81.756x163.62,9.2,0.0,8.7,0,12553,6118.8,49416,,,setup repaired to 25 ps at global route; sign-off passes timing (SS +9.2 ps, FF hold +8.7 ps), IR 0.67%, bench 15/15, frozen; fails routing, DRC and LVS because extraction dropped the router's patches
+eco_07,sfp_lane,ECO sign-off,81.756x163.62,6.0,0.0,8.9,0,0,6118.8,49416,,,database written before extraction and no repair after routing; all 29 sign-off checks pass (routing, DRC and LVS clean); the first run failed only its record check, and the run with --record followed
