@@ -11,7 +11,12 @@
 set memory_clock_pins {fakeram_256x64/clk}
 
 # DELAYED BRANCHES
-set clock_delay_nets {}
+# The voxel head registers, behind their clock gate, drive the banks' write
+# data and take the voxel stream's inputs, so they are port registers. The
+# tree builder clocked them 58 to 66 ps before the mean of all port registers
+# (top_14: 0.526 ns against 0.592 ns at SS), over the 47 ps port skew limit;
+# three buffers put them about 45 ps later.
+set clock_delay_nets {u_vox_load.head_clk 3}
 
 # REGISTERS ON TRUNK NETS
 # Each register that the tree builder hangs on a net feeding leaf buffers
