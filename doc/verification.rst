@@ -219,18 +219,27 @@ unit               change                    why the ports never show it
                    priority to the lower     faster (workload 3017 against
                    engine)                   2972 per kcycle), so no bound on
                                              cycles catches it.
-``drain``          ``arrive`` keeps no       It clears one cycle later, from
-                   reset (lane draw)         ``active``. The beat registers
-                                             keep their reset, so ``drn_valid``
-                                             stays low and only ``drn_data``
-                                             differs, behind a low valid.
+``drain``          ``arrive`` keeps no       A read issued on the first reset
+                   reset (lane draw)         edge still arrives, and ``active``
+                                             clears ``arrive`` on the second.
+                                             Row 0 is then written with zero,
+                                             which the clear repeats, and
+                                             ``drn_data`` takes the memory word
+                                             for one cycle of the reset, with
+                                             ``drn_valid`` low. Only a reset
+                                             shorter than three cycles changes
+                                             what follows it.
 ``acc_rmw``        memory read enable        The extra reads are never used,
                    always high (lane draw)   because every use of the read
                                              data follows a read of its row.
-``tok_in``         the pin register's gate   The token register holds data
-                   opens in every cycle out  only, read in the cycle after a
-                   of reset (lane draw)      take, and then holds the taken
-                                             token either way.
+``tok_in``         the pin register's gate   The register is read on the edge
+                   opens in every cycle out  after a take, where both hold the
+                   of reset, and in reset    taken token, and on reset edges.
+                   only with ``tok_valid``   Every stage replaces what reset
+                   (lane draw)               loaded before a token uses it, so
+                                             only the memory read address
+                                             differs, while the read enable is
+                                             low.
 =================  ========================  ==================================
 
 Four-state reset check

@@ -114,7 +114,13 @@ mutants, all and control       29/30, 19/20      93.3%, 100%       93.3%, 100%
 The two mutants that survive in the ECO'd lane are reset mutants
 (``drain.sv`` line 55, ``rst`` stuck at 0 in ``u_drain.arrive``; and
 ``tok_in.sv`` line 39, ``rst`` inverted in the token gate's enable). Both
-meet the limit, and neither has a test of its own yet.
+are equivalent under the specified reset of 48 cycles or more: a comparison
+of design and mutant on 20 seeds of 150,000 cycles (1,337 resets, 501 of them
+in a drain, noise on ``tok_data`` while ``tok_valid`` is low) showed no
+difference at the lane's ports outside reset, and a difference after reset
+only for resets of one or two cycles. The argument is in the verification
+notes, section Mutants. That comparison bench was a scratch check and is not
+part of the project.
 
 Not checked
 -----------
