@@ -25,15 +25,18 @@ if {[llength [info procs ::check_views]]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 
-proc ::extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc ::read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
-::extract $::env(OBJECTS_DIR)/repair_start.spef
+# extract_parasitics drops the detailed router's patches from the database
+# in memory, and the router then read over half a million violations on
+# nets that repair never touched (top_14, r2 to r4). Repair starts from the
+# final stage's own extraction, and the results are written before the
+# closing extraction.
+::read_parasitics $input_dir/6_final.spef
 
 # CONSTRAINTS
 # The SDC is read once the parasitics are in, so that its port budgets take
@@ -185,10 +188,7 @@ if {$changed} {
 }
 
 # ROUTING
-# Only the touched nets lose their wires. On top_14 the detailed router read
-# over half a million violations a fifth of the way into its first pass,
-# with the untouched nets' guides dropped and with them kept, and the cause
-# is still open.
+# Only the touched nets lose their wires.
 if {$changed} {
   foreach net $touched_nets {
     puts $log "rerouted [$net getName]"
@@ -232,10 +232,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# FINAL TIMING
-::extract $output_dir/6_final.spef
-::timing_note final
-
 # RESULTS
 write_db $output_dir/6_final.odb
 write_sdc -no_timestamp $output_dir/6_final.sdc
@@ -243,5 +239,11 @@ write_verilog -remove_cells [find_physical_only_masters] $output_dir/6_final.v
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $output_dir/6_final.def
+
+# FINAL TIMING
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output_dir/6_final.spef
+::read_parasitics $output_dir/6_final.spef
+::timing_note final
 ::note "runtime: [expr {[clock seconds] - $start_time}] s"
 close $log
