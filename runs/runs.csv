@@ -34,3 +34,4 @@ eco_05,sfp_lane,ECO second route (stopped),81.756x163.62,-30.5,,8.5,0,,,,,,flag 
 eco_06,sfp_lane,ECO sign-off,81.756x163.62,9.2,0.0,8.7,0,12553,6118.8,49416,,,setup repaired to 25 ps at global route; sign-off passes timing (SS +9.2 ps, FF hold +8.7 ps), IR 0.67%, bench 15/15, frozen; fails routing, DRC and LVS because extraction dropped the router's patches
 eco_07,sfp_lane,ECO sign-off,81.756x163.62,6.0,0.0,8.9,0,0,6118.8,49416,,,database written before extraction and no repair after routing; all 29 sign-off checks pass (routing, DRC and LVS clean); the first run failed only its record check, and the run with --record followed
 lane_12,sfp_lane,GDS and sign-off,81.756x163.62,23.3,0.0,5.5,0,0,6055.2,46550,,,make final-lane abstract-lane at 8 threads on a new machine (commit 1fee2cc; lane files as for lane_11); signoff run signoff/sfp_lane.toml: SIGNOFF PASS in one run (29 checks; record check passed against lane_11's row); power 39.00 mW; IR 0.67%
+eco_08,sfp_lane,ECO and sign-off,81.756x163.62,30.6,0.0,9.7,0,0,6117.3,49410,,,make eco-lane eco-lane-views at 8 threads on lane_12 (commit 1fee2cc): 2995 cells removed and 3510 added; 45921 nets rerouted, 0 router violations in one pass; signoff run signoff/sfp_lane_eco.toml: every check passed, record failed on setup (30.6 against eco_07's 6.0 ps, a different base lane); the run with --record then gave SIGNOFF PASS (29 checks); power 39.25 mW

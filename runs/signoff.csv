@@ -13,18 +13,18 @@ sfp_lane,synth_cells,46550
 sfp_lane,timed_endpoints,16332
 sfp_lane,wire_length_um,206993
 sfp_lane_eco,bench_lane_tokens_per_kcycle,2972
-sfp_lane_eco,cell_area_um2,6118.83
+sfp_lane_eco,cell_area_um2,6117.33
 sfp_lane_eco,core_area_um2,13218.4
 sfp_lane_eco,die_area_um2,13376.9
 sfp_lane_eco,excepted_endpoints,0
 sfp_lane_eco,exceptions,2
-sfp_lane_eco,hold_slack_ns,0.008874
+sfp_lane_eco,hold_slack_ns,0.009716
 sfp_lane_eco,period_ns,0.943
-sfp_lane_eco,power_mw,39.2847
-sfp_lane_eco,setup_slack_ns,0.006015
+sfp_lane_eco,power_mw,39.2522
+sfp_lane_eco,setup_slack_ns,0.030624
 sfp_lane_eco,synth_cells,46832
 sfp_lane_eco,timed_endpoints,16342
-sfp_lane_eco,wire_length_um,224091
+sfp_lane_eco,wire_length_um,223895
 sfp_top,cell_area_um2,12411.5
 sfp_top,core_area_um2,97461.5
 sfp_top,die_area_um2,97861.3
