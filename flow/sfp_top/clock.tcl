@@ -14,9 +14,16 @@ set memory_clock_pins {fakeram_256x64/clk}
 # The voxel head registers, behind their clock gate, drive the banks' write
 # data and take the voxel stream's inputs, so they are port registers. The
 # tree builder clocked them 58 to 66 ps before the mean of all port registers
-# (top_14: 0.526 ns against 0.592 ns at SS), over the 47 ps port skew limit;
-# three buffers put them about 45 ps later.
-set clock_delay_nets {u_vox_load.head_clk 3}
+# (top_14: 0.526 ns against 0.592 ns at SS), over the 47 ps port skew limit.
+# Three buffers put them 91 ps after the mean (top_15: 0.661 against 0.570),
+# about 45 ps a buffer, so one is kept.
+set clock_delay_nets {u_vox_load.head_clk 1}
+
+# CLOCK PIN SLEW
+# A register clock pin over this slew at SS gets a larger leaf driver in the
+# route repair (top_15: 68 ps at SS and 60.1 ps at TT, against 60 ps at TT,
+# on one leaf of g_engine[2]'s stored words).
+set clock_leaf_slew_ps 62
 
 # REGISTERS ON TRUNK NETS
 # Each register that the tree builder hangs on a net feeding leaf buffers

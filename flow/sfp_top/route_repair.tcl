@@ -98,6 +98,61 @@ foreach inst [$block getInsts] {
   set pins_before($name) [::connections $inst]
 }
 
+# CLOCK PLAN
+# The routed tree is brought to the clock plan. A delayed branch keeps only
+# as many delay buffers as the plan now gives it: the buffers nearest the
+# clock gate go, and the gate drives the next net down. A clock net whose
+# register pins read more slew at SS than the plan allows gets the next
+# larger buffer as its driver.
+source $::env(CLOCK_PLAN)
+foreach {net_name count} $clock_delay_nets {
+  set stem [string map {. _ [ _ ] {}} $net_name]_delay_
+  set index $count
+  while {[set buffer [$block findInst $stem$index]] ne "NULL"} {
+    incr index
+  }
+  for {set index [expr {$index - 1}]} {$index >= $count} {incr index -1} {
+    set buffer [$block findInst $stem$index]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set gate_pin NULL
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate_pin $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    $gate_pin disconnect
+    $gate_pin connect $output_net
+    odb::dbNet_destroy $input_net
+    ::note "clock plan: $stem$index removed from $net_name"
+  }
+}
+
+if {[info exists clock_leaf_slew_ps]} {
+  set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set upsized {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![regexp {^(SDF|DFF|DHL|DLL)} [[$sink getMaster] getName]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $clock_leaf_slew_ps} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[lsearch $upsized [$inst getName]] >= 0 || ![dict exists $larger $master]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    lappend upsized [$inst getName]
+    ::note "clock plan: [$inst getName] $master to [dict get $larger $master]"
+  }
+}
+
 # REPAIR
 repair_design_helper
 # Rerouting the repaired nets took 13 ps back on the lane (eco_04),
