@@ -85,3 +85,28 @@ then repairs slew, setup to a 10 ps margin and failing hold::
     before: setup at slow -67.8 ps, at fast 42.8 ps, hold at fast -0.1 ps, at slow 14.0 ps
     repair: 183 cells added, 81 resized, 665 rewired, 2 removed
     legalization: 264 cells legalized, 92049 locked cells in place
+
+The router went from 8,443 violations after its first iteration to 960
+after the second, and then stopped in the third, 50 min in::
+
+    [ERROR DRT-1231] Pin g_engine\[2\].u_engine.p3_high\[24\]$_DFF_P_/SI does not have access point
+
+That pin belongs to a cell that repair did not touch, and its net was not
+among the 2,017 rerouted nets. A legalized cell beside it can take its
+access points. The stage now also routes again every net of the cells
+beside each legalized cell, in its row and the rows above and below (43
+nets for the two cells of a trial, on the same database). ``repair_r7``
+runs that at 12 threads.
+
+Not checked
+-----------
+
+* The route repair has not yet ended with a routed database, so sign-off
+  still reads the final stage's database and the repaired figures above
+  are the repair's own estimate.
+* ``top_15`` was built with three delay buffers on the head branch, which
+  the repair trims to one. A clean build now puts one there from the tree
+  on, and its tree was not built.
+* The margin of 40 ps at global route did not move setup there (-3.3 ps
+  against -1.3 ps on ``top_13``), and it stays in the flow untested beyond
+  this run.
