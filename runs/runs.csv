@@ -38,3 +38,4 @@ eco_08,sfp_lane,ECO and sign-off,81.756x163.62,30.6,0.0,9.7,0,0,6117.3,49410,,,m
 top_15,sfp_top,GDS and sign-off,370.224x264.33,-67.0,-1847,0.65,0,0,12515.6,74335,16.2,,make final-top at 8 threads from synthesis against lane_12's views (commit 1fee2cc); GRT -3.3 ps; detailed route 0 violations in 110 min; signoff run signoff/sfp_top.toml complete in one run: fails on setup (63 endpoints; pt_in_valid into station 1); slew 133 pins SS; port skew 90.9 ps (head registers 91 ps late behind three delay buffers); clock slew 60.1 ps TT on 4 pins; hold; DRC; routing; LVS; macros and goals pass; power 226.2 mW
 repair_r5,sfp_top,route repair (stopped),370.224x264.33,,,,0,8208,,,,,top_15 with the route repair started from the final stage's SPEF: 129 cells added; first router iteration ended at 8208 violations (top_14's repairs: over 580000 at 20%); stopped for repair_r6
 repair_r6,sfp_top,route repair (failed),370.224x264.33,,,,0,946,,,,,top_15 brought to the clock plan (two head delay buffers removed; one leaf driver BUFx8 to BUFx12) and repaired: 183 cells added; 81 resized; 2 removed; 2017 nets rerouted at 8 threads; router 8443 violations after the first iteration and 960 after the second; stopped in the third on DRT-1231 (g_engine[2].u_engine.p3_high[24]/SI without access point)
+repair_r7,sfp_top,route repair (failed),370.224x264.33,,,,0,1247,,,,,as repair_r6 with the nets of cells beside each legalized cell rerouted too (2885 more nets; 4861 in all) at 12 threads; router 13662 violations after the first iteration; stopped in the third on the same DRT-1231 at g_engine[2].u_engine.p3_high[24]/SI

@@ -95,8 +95,18 @@ That pin belongs to a cell that repair did not touch, and its net was not
 among the 2,017 rerouted nets. A legalized cell beside it can take its
 access points. The stage now also routes again every net of the cells
 beside each legalized cell, in its row and the rows above and below (43
-nets for the two cells of a trial, on the same database). ``repair_r7``
-runs that at 12 threads.
+nets for the two cells of a trial, on the same database).
+
+``repair_r7`` ran that at 12 threads: 2,885 more nets (4,861 in all), 13,662
+violations after the first iteration, and the same stop in the third
+iteration at the same pin. So rerouting the neighbours' nets does not reach
+the cause. On the final database that pin's scan input is driven by the hold
+buffer ``hold27240`` one site row up. To its right stood a DECAPx6 filler,
+which the repair removes, so a repair cell can now abut the pin. The cause
+is still open. The two ways left are to reroute every net while the guides
+are kept, which costs a full detailed route (110 min at 8 threads on
+``top_15``), or to keep repair cells a site away from existing pins when
+they are legalized.
 
 Not checked
 -----------
