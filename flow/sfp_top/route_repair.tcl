@@ -242,62 +242,6 @@ if {$changed} {
   array unset locked_at
 }
 
-# PIN ACCESS
-# A legalized cell can take the access points of its neighbours' pins, and
-# the router then stops on a pin without access (repair_r6: DRT-1231 at
-# g_engine[2].u_engine.p3_high[24]/SI, 50 min into the route). Every net of
-# a cell that stands beside a legalized cell, in its row or the rows above
-# and below, is routed again too.
-if {$changed} {
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
-  set bucket 5000
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
-      lappend cells_at($row,$x) $inst
-    }
-  }
-  set before [llength $touched_nets]
-  foreach net $touched_nets {
-    set listed([$net getId]) 1
-  }
-  foreach inst [concat $added $resized] {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    set left [expr {[$box xMin] - 1000}]
-    set right [expr {[$box xMax] + 1000}]
-    foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      for {set x [expr {$left / $bucket}]} {$x <= $right / $bucket} {incr x} {
-        if {![info exists cells_at($near_row,$x)]} {
-          continue
-        }
-        foreach other $cells_at($near_row,$x) {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [info exists listed([$net getId])]} {
-              continue
-            }
-            set listed([$net getId]) 1
-            lappend touched_nets $net
-          }
-        }
-      }
-    }
-  }
-  ::note "pin access: [expr {[llength $touched_nets] - $before}] nets of neighbouring cells rerouted as well"
-  array unset cells_at
-  array unset listed
-}
-
 # ROUTING
 # Only the touched nets lose their wires.
 if {$changed} {
