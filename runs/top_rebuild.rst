@@ -100,7 +100,7 @@ nets for the two cells of a trial, on the same database).
 ``repair_r7`` ran that at 12 threads: 2,885 more nets (4,861 in all), 13,662
 violations after the first iteration, and the same stop in the third
 iteration at the same pin. So rerouting the neighbours' nets does not reach
-the cause. On the final database that pin's scan input is driven by the hold
+the cause, and that step was taken out of the stage again. On the final database that pin's scan input is driven by the hold
 buffer ``hold27240`` one site row up. To its right stood a DECAPx6 filler,
 which the repair removes, so a repair cell can now abut the pin. The cause
 is still open. The two ways left are to reroute every net while the guides
