@@ -159,7 +159,8 @@ repair_design_helper
 # so setup is repaired to a margin.
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -setup
-repair_timing -hold -hold_margin 0 -verbose
+# Every net is routed again, so hold is repaired to a margin as well.
+repair_timing -hold -hold_margin 3 -verbose
 
 set added {}
 set resized {}
@@ -243,15 +244,24 @@ if {$changed} {
 }
 
 # ROUTING
-# Only the touched nets lose their wires.
+# The global router reroutes only the touched nets; every other net keeps
+# its guides. The detailed router starts from no wires at all: with the old
+# wires kept, it stopped twice on an untouched pin whose wire lands where
+# this run's pin access no longer puts an access point (repair_r6 and
+# repair_r7, DRT-1231 at g_engine[2].u_engine.p3_high[24]/SI).
 if {$changed} {
   foreach net $touched_nets {
     puts $log "rerouted [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
   global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  ::note "routing: wires of $cleared nets cleared for the detailed router"
 
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_arguments $::env(DETAILED_ROUTE_ARGS)
@@ -269,14 +279,19 @@ if {$changed} {
   }
   detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
   set violations [detailed_route_num_drvs]
-  ::note "routing: [llength $touched_nets] nets rerouted, $violations router violations"
+  ::note "routing: $cleared nets routed, [llength $touched_nets] of them on new guides, $violations router violations"
   if {$violations > 0} {
     utl::error FLW 963 "Detailed routing left $violations violations."
   }
 
   set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
-  if {$antenna_nets > 0} {
-    utl::error FLW 964 "$antenna_nets nets break the antenna rules."
+  if {$antenna_nets > 0 && [repair_antennas]} {
+    detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
+    set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
+    ::note "routing: antennas repaired, [detailed_route_num_drvs] router violations"
+  }
+  if {$antenna_nets > 0 || [detailed_route_num_drvs] > 0} {
+    utl::error FLW 964 "$antenna_nets nets break the antenna rules, [detailed_route_num_drvs] router violations."
   }
 } else {
   ::note "routing: repair changed nothing, no net rerouted"
