@@ -155,12 +155,13 @@ if {[info exists clock_leaf_slew_ps]} {
 
 # REPAIR
 repair_design_helper
-# Rerouting the repaired nets took 13 ps back on the lane (eco_04),
-# so setup is repaired to a margin.
-set ::env(SETUP_SLACK_MARGIN) 10
+# Every net is routed again after repair, and the routed slack fell short
+# of the estimate: setup from +10.7 to +4.4 ps at SS, hold from +3 to
+# -4.5 ps at FF at the memories' write data (repair_r8). Both are repaired
+# to a margin past that loss.
+set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper -setup
-# Every net is routed again, so hold is repaired to a margin as well.
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 
 set added {}
 set resized {}
