@@ -146,11 +146,12 @@ FORCE:
 
 # TOP ROUTE REPAIR
 # Setup, slew and failing hold after detailed routing, repaired on the routed
-# top as a stage of its own. Not yet part of the sign-off build: its detailed
-# route of the repaired nets did not converge on top_14.
+# top as a stage of its own. Sign-off and the checks after it read its
+# results.
 top_repair = $(CURDIR)/build/sfp_top/repair
 repair-top: build/sfp_top/repair.done
-build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tcl
+build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tcl \
+  flow/sfp_top/func.sdc flow/sfp_top/global_route.tcl flow/sfp_top/clock.tcl
 	rm -rf $(top_repair)
 	mkdir -p $(top_repair)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -167,6 +168,10 @@ build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tc
 targets-%: build/%/checks.done flow/check_targets.tcl
 	$(call orfs,$*) run CHECK_STAGE=3_place \
 	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets
+
+final-targets-sfp_top: build/sfp_top/repair.done flow/check_targets.tcl
+	$(call orfs,sfp_top) run CHECK_STAGE=6_final RESULTS_DIR=$(top_repair)/results \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets_final
 
 final-targets-%: build/%/final.done flow/check_targets.tcl
 	$(call orfs,$*) run CHECK_STAGE=6_final \
@@ -203,7 +208,7 @@ sum-paths-lane-final: build/sfp_lane/final.done flow/common/sum_paths.tcl
 ir_spread_dir = build/ir_spread
 ir-spread: flow/common/ir_spread.tcl
 	mkdir -p $(ir_spread_dir)
-	IR_ODB=build/sfp_top/results/6_final.odb \
+	IR_ODB=build/sfp_top/repair/results/6_final.odb \
 	IR_POWER=build/signoff/sfp_top/power/instances.tsv \
 	IR_LIMITS=signoff/sfp_top.limits.toml \
 	IR_LANE_ODB=build/sfp_lane/results/6_final.odb \
@@ -290,7 +295,8 @@ $(eco)/sfp_lane/abstract.done: $(eco)/sfp_lane/eco.done flow/common/abstract.tcl
 
 # SATURATING-SUM TOP ECO
 # eco.tcl repairs the routed top against the ECO'd lane's views and the
-# ECO's constraints, and the GDS merges the ECO'd lane's layout. The top's
+# ECO's constraints, and the GDS merges the ECO'd lane's layout. It starts
+# from the closed top, the route repair's database. The top's
 # RTL is unchanged, so its synthesized netlist is carried over for sign-off.
 eco_top = $(CURDIR)/$(eco)/sfp_top
 eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -305,12 +311,12 @@ eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   'DONT_USE_CELLS=$(DONT_USE)'
 eco-top: $(eco)/sfp_top/eco.done
-$(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/final.done $(eco)/sfp_lane/eco.done \
+$(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sfp_lane/eco.done \
   $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl
 	rm -rf $(eco_top)
 	mkdir -p $(eco_top)/results
 	cp build/sfp_top/results/1_2_yosys.v $(eco_top)/results/
-	$(eco_top_orfs) run REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
+	$(eco_top_orfs) run REPAIR_INPUT_DIR=$(top_repair)/results \
 	  REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(eco_top_orfs) do-gds
@@ -411,9 +417,9 @@ $(flat_exits): %/exit: FORCE
 # Each level's chains are traced and shifted on its netlist. The top links the
 # lane's netlist for its four lanes.
 SCAN_LANE_NETLIST ?= build/sfp_lane/results/6_final.v
-SCAN_TOP_NETLIST ?= build/sfp_top/results/6_final.v
+SCAN_TOP_NETLIST ?= build/sfp_top/repair/results/6_final.v
 build/sfp_lane/results/6_final.v: build/sfp_lane/final.done
-build/sfp_top/results/6_final.v: build/sfp_top/final.done
+build/sfp_top/repair/results/6_final.v: build/sfp_top/repair.done
 
 scan-shift: scan-shift-lane scan-shift-top
 scan-shift-lane: $(SCAN_LANE_NETLIST) flow/common/scan_shift.py tb/scan_shift_tb.sv
@@ -427,8 +433,8 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) flow/common/scan_shift.
 eco-targets-lane: $(eco)/sfp_lane/eco.done flow/check_targets.tcl
 	$(eco_orfs) run CHECK_STAGE=6_final TARGETS_CLOSED_ODB=$(CURDIR)/build/sfp_lane/results/6_final.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets_eco
-eco-targets-top: $(eco)/sfp_top/eco.done flow/check_targets.tcl
-	$(eco_top_orfs) run CHECK_STAGE=6_final TARGETS_CLOSED_ODB=$(CURDIR)/build/sfp_top/results/6_final.odb \
+eco-targets-top: $(eco)/sfp_top/eco.done build/sfp_top/repair.done flow/check_targets.tcl
+	$(eco_top_orfs) run CHECK_STAGE=6_final TARGETS_CLOSED_ODB=$(top_repair)/results/6_final.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl RUN_LOG_NAME_STEM=targets_eco
 
 # Chains are traced from the netlists, so the chains that the two new flops
@@ -495,18 +501,24 @@ handoff: flow/common/handoff.py
 	flow/common/handoff.py --out $(HANDOFF_DIR) $(handoff_lane_items) $(handoff_top_items)
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each level,
-# then the project's own checks. Every step runs, and the target fails if
-# any of them failed.
+# Both levels from their sources to GDS, the route repair of the top, the
+# saturating-sum ECO of both levels, the sign-off command on each of the four
+# configurations, the project's own checks and the hand-off. Every step runs,
+# and the target fails if any of them failed. The two sum-register margin
+# reports (design review R8) read below their 200 ps bar: listed misses.
 signoff:
 	$(MAKE) final-lane
 	$(MAKE) abstract-lane LANE_VIEW_STAGE=6_final
-	$(MAKE) final-top
+	$(MAKE) repair-top
+	$(MAKE) eco-lane-views
+	$(MAKE) eco-top
 	status=0; \
-	signoff run signoff/sfp_lane.toml || status=1; \
-	signoff run signoff/sfp_top.toml || status=1; \
+	for config in sfp_lane sfp_top sfp_lane_eco sfp_top_eco; do \
+	  signoff run signoff/$$config.toml || status=1; \
+	done; \
 	for check in reset-x scan-shift flat-timing final-targets-sfp_lane final-targets-sfp_top \
-	    sum-paths-lane-final ir-spread; do \
+	    sum-paths-lane-final ir-spread eco-targets-lane eco-targets-top eco-scan-shift \
+	    eco-sum-paths eco-flat-timing handoff; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/sfp_top/results/1_2_yosys.v"
-odb = "build/sfp_top/results/6_final.odb"
-gds = "build/sfp_top/results/6_final.gds"
+odb = "build/sfp_top/repair/results/6_final.odb"
+gds = "build/sfp_top/repair/results/6_final.gds"
 
 [[mode]]
 name = "func"

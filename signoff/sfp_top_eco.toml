@@ -13,7 +13,7 @@ gds = "build/eco/sfp_top/results/6_final.gds"
 # because the resizer moves the cells it resizes and the fill is placed
 # afresh around the repair.
 [frozen]
-start = "build/sfp_top/results/6_final.odb"
+start = "build/sfp_top/repair/results/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the top's RTL is unchanged, so its logic differs only by the buffers and sizes of timing repair against the new lane views; the lanes keep their outline and pins, so the top's pins, pin order and outline stand"
 
