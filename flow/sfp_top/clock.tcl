@@ -16,8 +16,10 @@ set memory_clock_pins {fakeram_256x64/clk}
 # tree builder clocked them 58 to 66 ps before the mean of all port registers
 # (top_14: 0.526 ns against 0.592 ns at SS), over the 47 ps port skew limit.
 # Three buffers put them 91 ps after the mean (top_15: 0.661 against 0.570),
-# about 45 ps a buffer, so one is kept.
-set clock_delay_nets {u_vox_load.head_clk 1}
+# about 45 ps a buffer, so one is kept. The pass-control geometry registers,
+# behind their own gate, came 53 to 56 ps before the mean (repair_r8: two of
+# them are port registers at 53.2 ps); one buffer delays that branch.
+set clock_delay_nets {u_vox_load.head_clk 1 u_pass_ctrl.geom_clk 1}
 
 # CLOCK PIN SLEW
 # A register clock pin over this slew at SS gets a larger leaf driver in the
@@ -37,3 +39,13 @@ set trunk_sink_buffer BUFx8_ASAP7_75t_L
 # (top_11: four chain ends in the reciprocal unit's gated branch came 55 ps
 # after the mean).
 set scan_tail_ungated 1
+
+# Sign-off holds every port register to 5% of the period (47.15 ps) from the
+# mean arrival. The route repair puts a buffer in front of the clock pin of
+# each register earlier than this band that sits at a port or at a crossing
+# from or to pclk, a wider set than sign-off's port registers.
+set clock_port_band_ps 38
+set clock_port_buffer BUFx2_ASAP7_75t_L
+# Inputs without a port budget in functional mode: the scan inputs (scan_en
+# is held low) and the resets, which are timed by a maximum delay alone.
+set clock_port_excluded {scan_en scan_in* rst_n presetn}

@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
 source $::env(CLOCK_PLAN)
 foreach {net_name count} $clock_delay_nets {
   set stem [string map {. _ [ _ ] {}} $net_name]_delay_
-  set index $count
+  set index 0
   while {[set buffer [$block findInst $stem$index]] ne "NULL"} {
     incr index
   }
@@ -126,6 +126,30 @@ foreach {net_name count} $clock_delay_nets {
     $gate_pin connect $output_net
     odb::dbNet_destroy $input_net
     ::note "clock plan: $stem$index removed from $net_name"
+  }
+  # A branch with fewer buffers than the plan gets them between its gate
+  # and the net it drives, as the tree hook inserts them.
+  for {set index [expr {$index + 1}]} {$index < $count} {incr index} {
+    set net [$block findNet [expr {$index ? "$stem[expr {$index - 1}]_in" : $net_name}]]
+    if {$net eq "NULL"} {
+      utl::error FLW 965 "No clock net for $stem$index on $net_name."
+    }
+    set gate_pin NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate_pin $iterm
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] $stem$index]
+    $buffer setLocation {*}[[$gate_pin getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set upstream [odb::dbNet_create $block $stem${index}_in]
+    $upstream setSigType CLOCK
+    $gate_pin disconnect
+    $gate_pin connect $upstream
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    ::note "clock plan: $stem$index added on $net_name"
   }
 }
 
@@ -151,6 +175,102 @@ if {[info exists clock_leaf_slew_ps]} {
     lappend upsized [$inst getName]
     ::note "clock plan: [$inst getName] $master to [dict get $larger $master]"
   }
+}
+
+# An early port register gets a buffer of its own in front of its clock
+# pin; a late one is only reported.
+if {[info exists clock_port_band_ps]} {
+  proc ::port_registers {excluded} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      set skip 0
+      foreach pattern $excluded {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      if {!$skip} {
+        lappend inputs $port
+      }
+    }
+    # u_pass_ctrl.geom[194], one of sign-off's port registers on repair_r8,
+    # is reached from no port; its data comes from pclk. The crossings are
+    # taken in as well, so this set is wider than sign-off's.
+    set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat] \
+      [get_fanout -from [all_registers -clock pclk -output_pins] -endpoints_only -flat] \
+      [get_fanin -to [all_registers -clock pclk -data_pins] -startpoints_only -flat]]
+    set registers {}
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst in {"" NULL}} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set registers [$inst getName] $inst
+      }
+    }
+    return [dict values $registers]
+  }
+  proc ::port_skew {registers} {
+    lassign [::clock_arrival::measure clk] name latencies means
+    set mean [dict get $means slow]
+    set offsets {}
+    foreach inst $registers {
+      set pin [sta::find_pin "[$inst getName]/CLK"]
+      if {$pin ne "NULL" && [dict exists $latencies $pin slow]} {
+        lappend offsets [list [expr {([dict get $latencies $pin slow] - $mean) * 1e12}] $inst]
+      }
+    }
+    return [list [expr {$mean * 1e12}] [lsort -real -index 0 $offsets]]
+  }
+  set registers [::port_registers $clock_port_excluded]
+  lassign [::port_skew $registers] mean offsets
+  ::note "clock plan: [llength $registers] port registers, mean arrival [format %.1f $mean] ps at SS,\
+    earliest [format %.1f [lindex $offsets 0 0]] ps, latest [format %.1f [lindex $offsets end 0]] ps"
+  set delay_master [[ord::get_db] findMaster $clock_port_buffer]
+  set index 0
+  foreach entry $offsets {
+    lassign $entry offset inst
+    if {$offset > -$clock_port_band_ps} {
+      break
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master clock_port_delay_$index]
+    set net [odb::dbNet_create $block clock_port_delay_net_$index]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+    ::note "clock plan: clock_port_delay_[expr {$index - 1}] in front of [$inst getName],\
+      [format %.1f $offset] ps from the mean"
+  }
+  foreach entry [lreverse $offsets] {
+    lassign $entry offset inst
+    if {$offset < $clock_port_band_ps} {
+      break
+    }
+    ::note "clock plan: [$inst getName] [format %.1f $offset] ps after the mean, left as it is"
+  }
+  if {$index} {
+    lassign [::port_skew $registers] mean offsets
+    ::note "clock plan: after $index buffers, mean [format %.1f $mean] ps,\
+      earliest [format %.1f [lindex $offsets 0 0]] ps, latest [format %.1f [lindex $offsets end 0]] ps\
+      (estimate before routing)"
+  }
+}
+if {[env_var_equals REPAIR_PLAN_ONLY 1]} {
+  ::note "clock plan only: stopped before repair"
+  exit
 }
 
 # REPAIR
