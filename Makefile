@@ -34,7 +34,7 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
   final-top repair-top eco-lane-views eco-top handoff eco-flat-timing eco-targets-lane eco-targets-top eco-scan-shift \
   eco-scan-shift-lane eco-scan-shift-top eco-sum-paths reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
-  signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread eco-lane
+  signoff sum-paths-lane-final power-sources lane-views eco-sources ir-spread eco-ir-spread eco-lane
 all: place-lane place-top
 
 # STAGE KEYS
@@ -206,17 +206,28 @@ sum-paths-lane-final: build/sfp_lane/final.done flow/common/sum_paths.tcl
 # where the lane's own power table puts it. Needs a sign-off run of both
 # levels.
 ir_spread_dir = build/ir_spread
-ir-spread: flow/common/ir_spread.tcl
+IR_LEVEL_TOP ?= build/signoff/sfp_top
+IR_LEVEL_LANE ?= build/signoff/sfp_lane
+ir-spread: IR_TOP_ODB = build/sfp_top/repair/results/6_final.odb
+ir-spread: IR_LANE_DB = build/sfp_lane/results/6_final.odb
+ir-spread: IR_CONFIG = sfp_top
+eco-ir-spread: ir_spread_dir = build/ir_spread_eco
+eco-ir-spread: IR_TOP_ODB = $(eco)/sfp_top/results/6_final.odb
+eco-ir-spread: IR_LANE_DB = $(eco)/sfp_lane/results/6_final.odb
+eco-ir-spread: IR_LEVEL_TOP = build/signoff/sfp_top_eco
+eco-ir-spread: IR_LEVEL_LANE = build/signoff/sfp_lane_eco
+eco-ir-spread: IR_CONFIG = sfp_top_eco
+ir-spread eco-ir-spread: flow/common/ir_spread.tcl
 	mkdir -p $(ir_spread_dir)
-	IR_ODB=build/sfp_top/repair/results/6_final.odb \
-	IR_POWER=build/signoff/sfp_top/power/instances.tsv \
+	IR_ODB=$(IR_TOP_ODB) \
+	IR_POWER=$(IR_LEVEL_TOP)/power/instances.tsv \
 	IR_LIMITS=signoff/sfp_top.limits.toml \
-	IR_LANE_ODB=build/sfp_lane/results/6_final.odb \
-	IR_LANE_POWER=build/signoff/sfp_lane/power/instances.tsv \
+	IR_LANE_ODB=$(IR_LANE_DB) \
+	IR_LANE_POWER=$(IR_LEVEL_LANE)/power/instances.tsv \
 	IR_LANE_LIMITS=signoff/sfp_lane.limits.toml \
-	IR_LANE_REPORT=build/signoff/sfp_lane/report.json \
-	IR_SOURCES=signoff/sfp_top.toml \
-	IR_OHMS=build/signoff/sfp_top/ir/VDD.tcl \
+	IR_LANE_REPORT=$(IR_LEVEL_LANE)/report.json \
+	IR_SOURCES=signoff/$(IR_CONFIG).toml \
+	IR_OHMS=$(IR_LEVEL_TOP)/ir/VDD.tcl \
 	IR_OUT=$(ir_spread_dir) \
 	openroad -no_splash -exit flow/common/ir_spread.tcl > $(ir_spread_dir)/ir_spread.log 2>&1; \
 	status=$$?; cat $(ir_spread_dir)/ir_spread.log; exit $$status
@@ -517,7 +528,7 @@ signoff:
 	  signoff run signoff/$$config.toml || status=1; \
 	done; \
 	for check in reset-x scan-shift flat-timing final-targets-sfp_lane final-targets-sfp_top \
-	    sum-paths-lane-final ir-spread eco-targets-lane eco-targets-top eco-scan-shift \
+	    sum-paths-lane-final ir-spread eco-ir-spread eco-targets-lane eco-targets-top eco-scan-shift \
 	    eco-sum-paths eco-flat-timing handoff; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
