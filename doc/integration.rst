@@ -405,32 +405,26 @@ Open items
 The design is not signed off. Each item below stands in ``signoff/pending``
 or comes from the run named.
 
-* The ECO'd lane has not been routed to the end. Its second run reached
-  global route without overflow and detailed routing stalled near 195
-  violations (``eco_02``). The ECO'd top, its sign-off, flat timing and scan
-  shift on the ECO'd netlists have not run.
-* Top setup at SS misses by 24.6 ps in ``u_fp_gen`` (``top_11``). The rebuilt
-  top met setup within 1.3 ps at global route (``top_13``), and it has not
-  been signed off.
-* Top slew: 164 pins over 0.32 ns at SS (``top_11``).
-* Top IR drop: sign-off reads 4.19% and 6.00% with its lane load model, and
-  the own check 3.51% and 3.50% on the ``top_11`` grid. The new grid's
-  0.98% and 1.09% are estimates until a routed top with it is signed off.
-* Top routing, LVS and DRC at the west-edge M6 pins (15 router violations,
-  2 shorts, 17 markers in ``top_11``). The pins are on M4 now, and
-  ``top_13`` routed without violation, but its database was lost.
-* Top port skew (54.8 ps against 47.2 ps at four registers) and one clock
-  pin's slew at TT (67.5 ps against 60 ps) in ``top_11``.
-* Token slices 0 and 3 and pass-through station 1 away from their pins in
-  ``top_11``. They are fixed in place since, and met the targets check in
-  the ``top_12`` trial.
-* The lane's sum-register margin, 189.5 ps against the 200 ps kept for the
-  ECO (``lane_11``).
-* ``top_11`` was signed off against the ``lane_09`` views and layout, while
-  the lane's current views and GDS are those of ``lane_11``. The hand-off's
-  hash check marks these files.
+* The lane and the ECO'd lane pass sign-off (``lane_12``, ``eco_08``; the
+  ECO'd lane also under the release bars).
+* The closed top (``repair_r8``, the route repair of ``top_15``) is
+  SIGNOFF OPEN: hold -4.5 ps at FF on two memory write-data pins, six pins
+  over the slew limit at SS (worst 0.394 ns), port skew 53.2 ps against
+  47.15 ps at two geometry registers, and the IR tool row. Setup (+6.3 ps),
+  DRC, routing and LVS pass.
+* The ECO'd top (``eco_top_01``) misses setup by 67.2 ps on the
+  pass-through input into station 1 (a small repair buffer on a long wire);
+  five slew pins at SS, port skew 53.8 ps at the same two geometry
+  registers and the IR tool row remain. Hold, DRC, LVS, routing and the
+  frozen checks pass.
+* Top IR drop: sign-off's analysis reads 3.00% and 4.49% with each lane's
+  power on one row; the own check with the lane load in place reads 0.97%
+  VDD and 0.99% VSS on ``repair_r8`` (estimate, typical-only memories).
+* The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
+  kept for the ECO (``lane_12``); the ECO'd lane keeps +30.6 ps into the
+  accumulators after routing (``eco_08``).
 * The pass-through link between two projectors has not been timed at chip
-  level, and ``pt_in`` missed setup by 6.7 ps in ``top_11``.
+  level, and ``pt_in`` into station 1 is the top's tightest input.
 * Only the scan shift is simulated. No capture pattern and no chain order
   file for a tester is produced.
 * The memories have typical views only, so paths through them, power and IR

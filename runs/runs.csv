@@ -40,3 +40,4 @@ repair_r5,sfp_top,route repair (stopped),370.224x264.33,,,,0,8208,,,,,top_15 wit
 repair_r6,sfp_top,route repair (failed),370.224x264.33,,,,0,946,,,,,top_15 brought to the clock plan (two head delay buffers removed; one leaf driver BUFx8 to BUFx12) and repaired: 183 cells added; 81 resized; 2 removed; 2017 nets rerouted at 8 threads; router 8443 violations after the first iteration and 960 after the second; stopped in the third on DRT-1231 (g_engine[2].u_engine.p3_high[24]/SI without access point)
 repair_r7,sfp_top,route repair (failed),370.224x264.33,,,,0,1247,,,,,as repair_r6 with the nets of cells beside each legalized cell rerouted too (2885 more nets; 4861 in all) at 12 threads; router 13662 violations after the first iteration; stopped in the third on the same DRT-1231 at g_engine[2].u_engine.p3_high[24]/SI
 repair_r8,sfp_top,route repair and sign-off,370.224x264.33,6.3,0,-4.5,0,0,12536,74335,,,top_15 with the route repair at 8 threads (commit 3204ce4): clock plan applied; 239 cells added; 81 resized; every net routed again (93241) on the kept guides: 0 router violations in 106 min; signoff run signoff/sfp_top.toml --record: SIGNOFF OPEN; hold -4.5 ps FF at 2 memory write-data pins; slew 6 pins SS (worst 0.394 ns); port skew 53.2 ps at 2 geometry registers; IR tool row; DRC; LVS; routing pass; power 226.25 mW
+eco_top_01,sfp_top,ECO and sign-off,370.224x264.33,-64.2,-64,0.0,0,0,12551,74335,,,make eco-top recipe run by hand at 8 threads on repair_r8 (commit 412ac7a) with the ECO'd lane's views: 204 cells added; 21 resized; every net routed again (93631): 0 router violations in 103 min; signoff run signoff/sfp_top_eco.toml --record: SIGNOFF FAIL; setup -64.2 ps at one pass-through input behind a repair BUFx2 on a long wire; slew 5 pins SS; port skew 53.8 ps; IR tool row; hold; DRC; LVS; routing and frozen pass; power 227.31 mW
