@@ -238,54 +238,53 @@ and the drain goes to the input registers of ``drain_collect``.
 Port budgets
 ~~~~~~~~~~~~
 
-The lane was closed to the budgets below (``lane_11``, SIGNOFF PASS). Every
+The lane was closed to the budgets below (``lane_12`` and the ECO'd ``eco_08``,
+both SIGNOFF PASS). Every
 port has a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load, and every delay is
 taken against the mean ``clk`` arrival at the lane's own registers. In
 functional mode the budget is 0 to 472 ps, which gives each side half the
 cycle less the uncertainty, and in shift mode 0 to 5,000 ps.
 
-The slacks were measured in the flat timing of ``top_11`` with ``lane_09``
-(both levels' netlists and SPEF, the top's SDC), read through each lane's
-pins. The worst lane is named.
+The slacks were measured in the flat timing of the ECO'd design
+(``eco_top_01`` with ``eco_08``: both levels' netlists and SPEF, the ECO's
+top SDC), read through each lane's pins, setup at SS and hold at FF in
+functional mode. The worst lane is named.
 
 ========================================  ===  ======================  =====================
 pins                                      dir  setup, SS (ps)          hold, FF (ps)
 ========================================  ===  ======================  =====================
-``tok_valid``, ``tok_data[143:0]``        in   75.2 (``u_lane0``)      60.9 (``u_lane1``)
-``tok_ready``                             out  175.7 (``u_lane0``)     66.9 (``u_lane1``)
-``drn_ready``                             in   208.1 (``u_lane0``)     65.6 (``u_lane1``)
-``drn_valid``, ``drn_data[63:0]``         out  153.7 (``u_lane0``)     62.0 (``u_lane3``)
-``rst_n``                                 in   500.7 (``u_lane3``)     65.7 (``u_lane1``)
-``scan_in[3:0]``                          in   4,284.7 in shift        83.5 (``u_lane0``)
-                                               (``u_lane3``)
-``scan_out[3:0]``                         out  4,453.7 in shift        93.2 (``u_lane0``)
-                                               (``u_lane3``)
+``tok_valid``, ``tok_data[143:0]``        in   253.0 (``u_lane2``)     52.9 (``u_lane2``)
+``tok_ready``                             out  158.8 (``u_lane2``)     63.2 (``u_lane3``)
+``drn_ready``                             in   237.3 (``u_lane2``)     68.5 (``u_lane1``)
+``drn_valid``, ``drn_data[63:0]``,        out  227.8 (``u_lane1``)     66.1 (``u_lane0``)
+``drn_spare``
+``rst_n``                                 in   518.6 (``u_lane3``)     52.0 (``u_lane1``)
+``scan_in[3:0]``                          in   false path in func      92.8 (``u_lane0``)
+``scan_out[3:0]``                         out  false path in func      118.8 (``u_lane0``)
 ========================================  ===  ======================  =====================
 
-* The worst token path runs from ``u_slice0`` into ``u_lane0``'s token
-  registers. In ``top_11`` slice 0 sat 81 um from its lane's pins, and the
-  top now fixes the slice registers under their lane's token pins.
-* ``drn_spare`` is not timed in the frozen design, because the top's SDC
-  holds it at 0 where the lane ties it low.
+* ``drn_spare`` carries the overflow flag in the ECO'd design and is timed
+  with the drain data; the collector's path for it is met (hold at FF
+  repaired in ``eco_top_01``).
 * ``scan_en`` is held by case analysis in both modes, so no path through it
   is timed. The lanes' ``scan_in`` and ``scan_out`` are setup false paths in
   functional mode (about 300 um from the south edge to the lanes and back,
   with no function in that mode), and hold stays timed.
 
-The whole flat run, by mode and corner (``top_11`` with ``lane_09``):
+The whole flat run of the ECO'd design, by mode and corner:
 
 =====  ======  ==========  =========  ======
 mode   corner  setup (ps)  hold (ps)  result
 =====  ======  ==========  =========  ======
-func   SS      -24.6       14.0       FAIL
-shift  SS      706.4       14.0       PASS
-func   FF      149.3       1.6        PASS
-shift  FF      827.0       1.6        PASS
+func   SS      -66.2       21.6       FAIL
+shift  SS      721.7       21.6       PASS
+func   FF      158.9       5.1        PASS
+shift  FF      832.1       5.1        PASS
 =====  ======  ==========  =========  ======
 
-The only miss is the top's own path in ``u_fp_gen``, which its sign-off
-reports at the same figure. Paths inside the lanes keep 44.7 ps of setup at
-SS and 4.0 ps of hold at FF.
+The only miss is the top's own pass-through input into station 1, which
+its sign-off reports at -64.2 ps. Paths inside the lanes keep 30.6 ps of
+setup at SS and 5.1 ps of hold at FF.
 
 Scan
 ----

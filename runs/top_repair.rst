@@ -176,7 +176,15 @@ slack and slew misses sit on the one pass-through input behind
 on the ECO'd top: targets met against the closed top's macros, scan shift
 PASS (24 chains), IR with the lane load
 in place 0.97% VDD and 0.99% VSS (``make eco-ir-spread``, a pass).
-ECO_FLAT
+
+Flat timing of the ECO'd design (``make eco-flat-timing``, ``eco_top_01``
+with ``eco_08``): func SS setup -66.2 ps (the same pass-through input),
+hold +21.6 ps; shift SS +721.7 ps and +21.6 ps; func FF +158.9 ps and
++5.1 ps; shift FF +832.1 ps and +5.1 ps. Only func SS fails. Paths inside
+the lanes keep 30.6 ps of setup at SS and 5.1 ps of hold at FF.
+
+``signoff run signoff/sfp_top_eco.toml --release -j 5`` (its own folder)
+gave SIGNOFF FAIL, 27 passed, on the same four checks.
 
 Not checked
 -----------
