@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# The top's route repair and ECO route every net again; their detailed
+# router runs on more threads than the other stages.
+ROUTE_REPAIR_CORES ?= 12
 export TMPDIR = /tmp
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -158,7 +161,7 @@ build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tc
 	  DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk \
 	  WORK_HOME=$(top_repair) RESULTS_DIR=$(top_repair)/results LOG_DIR=$(top_repair)/logs \
 	  REPORTS_DIR=$(top_repair)/reports OBJECTS_DIR=$(top_repair)/objects \
-	  NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+	  NUM_CORES=$(ROUTE_REPAIR_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
 	  run do-gds REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
 	  REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_repair.tcl RUN_LOG_NAME_STEM=repair
@@ -319,7 +322,7 @@ eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(eco_top)/logs \
   REPORTS_DIR=$(eco_top)/reports \
   OBJECTS_DIR=$(eco_top)/objects \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(ROUTE_REPAIR_CORES) \
   'DONT_USE_CELLS=$(DONT_USE)'
 eco-top: $(eco)/sfp_top/eco.done
 $(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sfp_lane/eco.done \

@@ -45,6 +45,44 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# NEW NETS
+# A net that repair makes or changes loses its extraction. With no source
+# set, the resizer timed such nets with no wire: eco_top_01 put a BUFx2 on
+# a long pass-through wire (215 ps after routing, setup -67.2 ps at SS).
+# Each net repair touches is now estimated from placement; every other net
+# keeps its extraction, which the stage counts after repair.
+est::set_parasitics_src placement
+
+# LEGALIZATION COMMAND
+# Only the given cells move. Every other placed cell is locked while the
+# detailed placer runs, and placed again after it.
+proc ::legalize {cells} {
+  foreach inst $cells {
+    set movable([$inst getId]) 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getId])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      set locked_at([$inst getId]) [$inst getLocation]
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  set moved 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $locked_at([$inst getId])} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    utl::error FLW 962 "Legalization moved $moved locked cells."
+  }
+  check_placement -verbose
+  return [llength $locked]
+}
+
 # TIMING COMMANDS
 proc ::slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
@@ -96,6 +134,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_before($name) [[$inst getMaster] getName]
   set pins_before($name) [::connections $inst]
+}
+set scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+set wire_before {}
+foreach net [get_nets -hierarchical *] {
+  lappend wire_before [list $net [[sta::sta_to_db_net $net] getName] [$net wire_capacitance $scene max]]
 }
 
 # CLOCK PLAN
@@ -268,9 +311,76 @@ if {[info exists clock_port_band_ps]} {
       (estimate before routing)"
   }
 }
+# INPUT PORTS
+# repair_design leaves a net driven by an input port as it is. The six
+# slew pins left on repair_r8 (worst wire19027/A, 394 ps at SS against the
+# library's 320 ps) are each the first cell behind a pass-through input, a
+# long wire from the pin. A port net whose loads read more slew at SS than
+# repair_design's margin allows gets a buffer at its pin, which legalization
+# takes to the nearest free site.
+set port_slew_limit_ps [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 966 "No block terminal for port [get_full_name $port]."
+  }
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    continue
+  }
+  set loads [$port_net getITerms]
+  set worst 0
+  foreach iterm $loads {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin in {"" NULL}} {
+      utl::error FLW 967 "No timing pin for a load of port [get_full_name $port]."
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $port_slew_limit_ps} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set net [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  ::note "input ports: port_buffer_$port_buffers at [get_full_name $port],\
+    [llength $loads] loads, worst load slew [format %.1f $worst] ps at SS"
+  incr port_buffers
+}
+::note "input ports: $port_buffers buffers, limit [format %.1f $port_slew_limit_ps] ps"
+
 if {[env_var_equals REPAIR_PLAN_ONLY 1]} {
   ::note "clock plan only: stopped before repair"
   exit
+}
+
+# The clock plan's and the input ports' buffers stand on their registers
+# and pins, and an upsized clock buffer overlaps its neighbours; they are
+# legalized before repair, so that repair and the estimates of their nets
+# see them where they will be routed.
+set planned {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend planned $inst
+  }
+}
+if {[llength $planned]} {
+  ::legalize $planned
+  ::note "legalization: [llength $planned] clock plan and port buffers legalized before repair"
 }
 
 # REPAIR
@@ -280,6 +390,10 @@ repair_design_helper
 # -4.5 ps at FF at the memories' write data (repair_r8). Both are repaired
 # to a margin past that loss.
 set ::env(SETUP_SLACK_MARGIN) 15
+# A removed buffer merges two nets, and the incremental global router then
+# looks for the buffer's pin on the merged route; a repair that removed
+# buffers stopped there with GRT-0703. Setup repair keeps every buffer.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 repair_timing -hold -hold_margin 12 -verbose
 
@@ -332,36 +446,46 @@ foreach name [lsort [array names touched]] {
 }
 set changed [expr {[llength $touched_nets] > 0}]
 
+# Untouched nets must still read their extraction.
+set kept 0
+set lost {}
+foreach entry $wire_before {
+  lassign $entry net name wire
+  if {[info exists touched($name)] || [$block findNet $name] eq "NULL"} {
+    continue
+  }
+  if {abs([$net wire_capacitance $scene max] - $wire) > 1e-18} {
+    lappend lost $name
+  } else {
+    incr kept
+  }
+}
+unset wire_before
+::note "parasitics: $kept untouched nets keep their extraction, [llength $lost] changed\
+  [lrange $lost 0 4]"
+report_parasitic_annotation -report_unannotated > $reports_dir/repair_annotation.rpt
+
 # LEGALIZATION
-# Only the cells that repair added or resized move. Every other placed cell
-# is locked while the detailed placer runs, and placed again after it.
 if {$changed} {
-  foreach inst [concat $added $resized] {
-    set movable([$inst getId]) 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getId])]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      set locked_at([$inst getId]) [$inst getLocation]
-    }
-  }
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  set moved 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-    if {[$inst getLocation] ne $locked_at([$inst getId])} {
-      incr moved
-    }
-  }
-  if {$moved} {
-    utl::error FLW 962 "Legalization moved $moved locked cells."
-  }
-  check_placement -verbose
+  set locked_count [::legalize [concat $added $resized]]
   ::note "legalization: [expr {[llength $added] + [llength $resized]}] cells legalized,\
-    [llength $locked] locked cells in place"
-  array unset locked_at
+    $locked_count locked cells in place"
+
+  # Legalized cells' nets are estimated again where they now stand.
+  set estimated 0
+  foreach net $touched_nets {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net ne "NULL" && $sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+  ::note "parasitics: $estimated of [llength $touched_nets] touched nets estimated after legalization"
+  ::timing_note repaired
+}
+if {[env_var_equals REPAIR_ESTIMATE_ONLY 1]} {
+  ::note "estimate only: stopped before routing"
+  exit
 }
 
 # ROUTING
