@@ -315,10 +315,16 @@ if {[info exists clock_port_band_ps]} {
 # repair_design leaves a net driven by an input port as it is. The six
 # slew pins left on repair_r8 (worst wire19027/A, 394 ps at SS against the
 # library's 320 ps) are each the first cell behind a pass-through input, a
-# long wire from the pin. A port net whose loads read more slew at SS than
-# repair_design's margin allows gets a buffer at its pin, which legalization
-# takes to the nearest free site.
-set port_slew_limit_ps [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+# long wire from the pin. A port net whose loads read more than 300 ps at
+# SS, the library's 320 ps less twice the rise from this session's reading
+# to sign-off's on repair_r8 (384.2 to 394.0 ps at wire19027/A), gets a
+# buffer at its pin. The pass-through pins lie over lane 2, so legalization
+# takes the buffers to the head of the channel east of it, 60 to 80 um
+# above the first loads. With a 256 ps threshold (the repair's slew
+# margin), 32 buffers stood there and the router stalled near 12
+# violations (repair_r9, stopped before its report, so where they lay is
+# not known); the threshold keeps the buffers to the pins that need them.
+set port_slew_limit_ps 300.0
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set port_buffers 0
 foreach port [all_inputs -no_clocks] {
@@ -484,7 +490,8 @@ if {$changed} {
   ::timing_note repaired
 }
 if {[env_var_equals REPAIR_ESTIMATE_ONLY 1]} {
-  ::note "estimate only: stopped before routing"
+  write_db $output_dir/repaired.odb
+  ::note "estimate only: stopped before routing, legalized database written"
   exit
 }
 
@@ -526,6 +533,7 @@ if {$changed} {
   set violations [detailed_route_num_drvs]
   ::note "routing: $cleared nets routed, [llength $touched_nets] of them on new guides, $violations router violations"
   if {$violations > 0} {
+    write_db $output_dir/6_route_failed.odb
     utl::error FLW 963 "Detailed routing left $violations violations."
   }
 
