@@ -406,19 +406,20 @@ or comes from the run named.
 
 * The lane and the ECO'd lane pass sign-off (``lane_12``, ``eco_08``; the
   ECO'd lane also under the release bars).
-* The closed top (``repair_r8``, the route repair of ``top_15``) is
-  SIGNOFF OPEN: hold -4.5 ps at FF on two memory write-data pins, six pins
-  over the slew limit at SS (worst 0.394 ns), port skew 53.2 ps against
-  47.15 ps at two geometry registers, and the IR tool row. Setup (+6.3 ps),
-  DRC, routing and LVS pass.
-* The ECO'd top (``eco_top_01``) misses setup by 67.2 ps on the
-  pass-through input into station 1 (a small repair buffer on a long wire);
-  five slew pins at SS, port skew 53.8 ps at the same two geometry
-  registers and the IR tool row remain. Hold, DRC, LVS, routing and the
-  frozen checks pass.
+* The closed top (``repair_r10``, the route repair of ``top_15``) is
+  SIGNOFF OPEN: setup -60.9 ps at SS at 54 pass-through endpoints and 55
+  slew pins at SS, all on the pass-through enable net ``net16815`` (118
+  loads, left unsplit by the repair), and the IR tool row. Hold (+4.0 ps
+  at FF), port skew (40.9 ps), DRC, routing and LVS pass.
+* The ECO'd top (``eco_top_01``, built on the earlier ``repair_r8``)
+  misses setup by 67.2 ps on the pass-through input into station 1 (a
+  small repair buffer on a long wire); five slew pins at SS, port skew
+  53.8 ps at two geometry registers and the IR tool row remain. Hold, DRC,
+  LVS, routing and the frozen checks pass. The ECO has not run on
+  ``repair_r10``.
 * Top IR drop: sign-off's analysis reads 3.00% and 4.49% with each lane's
   power on one row; the own check with the lane load in place reads 0.97%
-  VDD and 0.99% VSS on ``repair_r8`` (estimate, typical-only memories).
+  VDD and 0.99% VSS on ``repair_r10`` (estimate, typical-only memories).
 * The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
   kept for the ECO (``lane_12``); the ECO'd lane keeps +30.6 ps into the
   accumulators after routing (``eco_08``).

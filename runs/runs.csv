@@ -41,3 +41,9 @@ repair_r6,sfp_top,route repair (failed),370.224x264.33,,,,0,946,,,,,top_15 broug
 repair_r7,sfp_top,route repair (failed),370.224x264.33,,,,0,1247,,,,,as repair_r6 with the nets of cells beside each legalized cell rerouted too (2885 more nets; 4861 in all) at 12 threads; router 13662 violations after the first iteration; stopped in the third on the same DRT-1231 at g_engine[2].u_engine.p3_high[24]/SI
 repair_r8,sfp_top,route repair and sign-off,370.224x264.33,6.3,0,-4.5,0,0,12536,74335,,,top_15 with the route repair at 8 threads (commit 3204ce4): clock plan applied; 239 cells added; 81 resized; every net routed again (93241) on the kept guides: 0 router violations in 106 min; signoff run signoff/sfp_top.toml --record: SIGNOFF OPEN; hold -4.5 ps FF at 2 memory write-data pins; slew 6 pins SS (worst 0.394 ns); port skew 53.2 ps at 2 geometry registers; IR tool row; DRC; LVS; routing pass; power 226.25 mW
 eco_top_01,sfp_top,ECO and sign-off,370.224x264.33,-64.2,-64,0.0,0,0,12551,74335,,,make eco-top recipe run by hand at 8 threads on repair_r8 (commit 412ac7a) with the ECO'd lane's views: 204 cells added; 21 resized; every net routed again (93631): 0 router violations in 103 min; signoff run signoff/sfp_top_eco.toml --record: SIGNOFF FAIL; setup -64.2 ps at one pass-through input behind a repair BUFx2 on a long wire; slew 5 pins SS; port skew 53.8 ps; IR tool row; hold; DRC; LVS; routing and frozen pass; power 227.31 mW
+repair_r9a,sfp_top,route repair (failed),370.224x264.33,,,,,,,,,,top_15 at 12 threads (commit 845283f before its fixes): stopped at the input-port step on STA-0100 (get_nets -of_objects on a port)
+repair_r9b,sfp_top,route repair (failed),370.224x264.33,,,,,,,,,,top_15 at 12 threads: stopped in setup repair on GRT-0703 after a buffer removal merged two nets; the ECO trial on repair_r8 stopped the same way
+repair_r9c,sfp_top,route repair (failed),370.224x264.33,,,,,,,,,,top_15 at 12 threads: stopped in the legalization before repair on DPL-0033 (the upsized leaf buffer overlapped a register)
+eco_trial_r8,sfp_top,ECO estimate,370.224x264.33,15.1,,12.0,,,,,,,top ECO stage on repair_r8 up to the repaired estimate (REPAIR_ESTIMATE_ONLY=1; commit 845283f): 444 cells added; long-wire and load buffers BUFx4f to BUFx16f; no BUFx2 wire buffer; not routed
+repair_r9,sfp_top,route repair (stopped),370.224x264.33,15.4,,12.0,0,12,,,,,top_15 at 12 threads (commit 845283f): 32 input-port buffers at 256 ps; repaired estimate setup +15.4 ps; hold +12.0 ps; router at 12 violations from the 27th to the 51st iteration (9 to 13); stopped without a report
+repair_r10,sfp_top,route repair and sign-off,370.224x264.33,-60.9,-1674,4.0,0,0,12582,74335,16.1,,top_15 at 12 threads (commit d5a6b22): clock plan; 11 input-port buffers; 654 cells added; 68 resized; every net routed again (93079): 0 router violations in 72 min; signoff run signoff/sfp_top.toml --record: SIGNOFF FAIL only on the stale clocks pending row; with the row removed a second complete run --record gave SIGNOFF OPEN (26 passed); setup -60.9 ps SS at 54 endpoints and 55 slew pins SS all on net16815 (pt_in_valid into station 1); hold +4.0 ps FF; port skew 40.9 ps (met); IR tool row; DRC; LVS; routing pass; power 226.39 mW
