@@ -37,23 +37,23 @@ Runs
 
 Every run starts from ``top_15``'s final database at 12 threads.
 
-=============  ==========================================================
-run            result
-=============  ==========================================================
-``repair_r9a`` stopped at the port step: ``get_nets -of_objects`` on a
-               port (STA-0100); the step now walks the port's net in the
-               database
-``repair_r9b`` stopped in setup repair on GRT-0703 after a buffer removal;
-               the ECO trial on ``repair_r8`` stopped the same way
-``repair_r9c`` stopped in the new legalization before repair (DPL-0033):
-               the upsized leaf buffer overlapped a register
-``repair_r9``  32 port buffers at a 256 ps threshold; the router fell to
-               12 violations by its 27th iteration and stayed between 9
-               and 13 to the 51st; stopped, no report
-``repair_r10`` 11 port buffers at 300 ps; 0 router violations
-=============  ==========================================================
+==============  ==========================================================
+run             result
+==============  ==========================================================
+``repair_r9a``  stopped at the port step: ``get_nets -of_objects`` on a
+                port (STA-0100); the step now walks the port's net in the
+                database
+``repair_r9b``  stopped in setup repair on GRT-0703 after a buffer removal;
+                the ECO trial on ``repair_r8`` stopped the same way
+``repair_r9c``  stopped in the new legalization before repair (DPL-0033):
+                the upsized leaf buffer overlapped a register
+``repair_r9``   32 port buffers at a 256 ps threshold; the router fell to
+                12 violations by its 27th iteration and stayed between 9
+                and 13 to the 51st; stopped, no report
+``repair_r10``  11 port buffers at 300 ps; 0 router violations
+==============  ==========================================================
 
-``repair_r10`` (commit of this record)::
+``repair_r10`` (commit d5a6b22)::
 
     before: setup at slow -67.8 ps, at fast 42.8 ps, hold at fast -0.1 ps, at slow 14.0 ps
     clock plan: u_pass_ctrl_geom_clk_delay_0 added on u_pass_ctrl.geom_clk
