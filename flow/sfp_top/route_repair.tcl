@@ -368,15 +368,109 @@ foreach port [all_inputs -no_clocks] {
 }
 ::note "input ports: $port_buffers buffers, limit [format %.1f $port_slew_limit_ps] ps"
 
+# HIGH-FANOUT NETS
+# repair_design buffers a net by its own wire estimate. On repair_r10 it
+# left net16815 (BUFx24 into 118 station-1 gates) whole although the net
+# read 450 ps at SS on its extraction: a placement estimate of the same net
+# gives 92 ps (425 ps extracted on repair_r10's route). After routing it
+# read 383 ps and held every failing setup path (-60.9 ps at SS). A net of
+# more than 32 loads whose extraction reads over the port threshold is
+# split here by load position, 32 loads at most a buffer.
+set split_fanout 32
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+proc ::load_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  set placed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend placed [list $x $y $iterm]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 2]
+  }
+  foreach entry [lrange $sorted $half end] {
+    lappend second [lindex $entry 2]
+  }
+  return [concat [::load_groups $first $size] [::load_groups $second $size]]
+}
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] <= $split_fanout} {
+    continue
+  }
+  set worst 0
+  foreach iterm $loads {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin in {"" NULL}} {
+      utl::error FLW 968 "No timing pin for a load of net [$net getName]."
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $port_slew_limit_ps} {
+    lappend split_nets [list $net $loads $worst]
+  }
+}
+set split_buffers 0
+foreach entry $split_nets {
+  lassign $entry net loads worst
+  set groups [::load_groups $loads $split_fanout]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $split_master split_buffer_$split_buffers]
+    set group_net [odb::dbNet_create $block split_buffer_net_$split_buffers]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  ::note "high fanout: [$net getName] split, [llength $loads] loads in [llength $groups] groups,\
+    worst load slew [format %.1f $worst] ps at SS"
+}
+::note "high fanout: [llength $split_nets] nets split, $split_buffers buffers, over $split_fanout loads\
+  and [format %.1f $port_slew_limit_ps] ps"
+
 if {[env_var_equals REPAIR_PLAN_ONLY 1]} {
   ::note "clock plan only: stopped before repair"
   exit
 }
 
-# The clock plan's and the input ports' buffers stand on their registers
-# and pins, and an upsized clock buffer overlaps its neighbours; they are
-# legalized before repair, so that repair and the estimates of their nets
-# see them where they will be routed.
+# The clock plan's, the input ports' and the split nets' buffers stand on
+# their registers, pins and load centres, and an upsized clock buffer
+# overlaps its neighbours; they are legalized before repair, so that repair
+# and the estimates of their nets see them where they will be routed.
 set planned {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -386,7 +480,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $planned]} {
   ::legalize $planned
-  ::note "legalization: [llength $planned] clock plan and port buffers legalized before repair"
+  ::note "legalization: [llength $planned] clock plan, port and split buffers legalized before repair"
 }
 
 # REPAIR
