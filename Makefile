@@ -153,18 +153,23 @@ FORCE:
 # results.
 top_repair = $(CURDIR)/build/sfp_top/repair
 repair-top: build/sfp_top/repair.done
+# The last setup misses are then taken by threshold-voltage swaps on the
+# routed database (vt_swap.tcl), before the GDS is written.
+top_repair_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk \
+  WORK_HOME=$(top_repair) RESULTS_DIR=$(top_repair)/results LOG_DIR=$(top_repair)/logs \
+  REPORTS_DIR=$(top_repair)/reports OBJECTS_DIR=$(top_repair)/objects \
+  NUM_CORES=$(ROUTE_REPAIR_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tcl \
-  flow/sfp_top/func.sdc flow/sfp_top/global_route.tcl flow/sfp_top/clock.tcl
+  flow/sfp_top/vt_swap.tcl flow/sfp_top/func.sdc flow/sfp_top/global_route.tcl flow/sfp_top/clock.tcl
 	rm -rf $(top_repair)
 	mkdir -p $(top_repair)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk \
-	  WORK_HOME=$(top_repair) RESULTS_DIR=$(top_repair)/results LOG_DIR=$(top_repair)/logs \
-	  REPORTS_DIR=$(top_repair)/reports OBJECTS_DIR=$(top_repair)/objects \
-	  NUM_CORES=$(ROUTE_REPAIR_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
-	  run do-gds REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
+	$(top_repair_orfs) run REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
 	  REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_repair.tcl RUN_LOG_NAME_STEM=repair
+	$(top_repair_orfs) run REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
+	$(top_repair_orfs) do-gds
 	touch $@
 
 # TARGETS CHECK
@@ -326,13 +331,15 @@ eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   'DONT_USE_CELLS=$(DONT_USE)'
 eco-top: $(eco)/sfp_top/eco.done
 $(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sfp_lane/eco.done \
-  $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl
+  $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl flow/sfp_top/vt_swap.tcl
 	rm -rf $(eco_top)
 	mkdir -p $(eco_top)/results
 	cp build/sfp_top/results/1_2_yosys.v $(eco_top)/results/
 	$(eco_top_orfs) run REPAIR_INPUT_DIR=$(top_repair)/results \
 	  REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(eco_top_orfs) run REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
 	$(eco_top_orfs) do-gds
 	touch $@
 

@@ -16,13 +16,13 @@ top_06,sfp_top,clock tree (stopped),370.224x264.33,-2965.0,,,,,,,,,placed lane v
 top_07,sfp_top,clock tree (stopped),370.224x264.33,-2091.4,,,,,,,,,placed lane views; lane scan inputs 300 um from their ports at -2091 ps in functional mode
 top_09,sfp_top,global route (failed),370.224x264.33,-74.5,-1298.1,-76.7,22,,,,,,lane_08 views; after the tree tready and pt_in_valid short at their clock gates (-74.5 and -40.6 ps); GRT-0116 with 22 gcells of M6 over lane 2
 lane_09,sfp_lane,GDS and sign-off,81.756x163.62,35.7,0.0,4.0,0,0,6101.5,46550,28.8,,commit d173a4d; SIGNOFF PASS; IR 0.67%; power 39.1 mW; sum registers 183.7 ps routed (200.1 at global route)
-top_10,sfp_top,clock tree (failed),370.224x264.33,-25.4,-4925.2,-41.2,,,,,,,lane_09 views and enables at the tile port and pass-through; hold repair stopped at its buffer limit (RSZ-0060, 18197 buffers) with 9866 hold endpoints, nearly all shift paths between flops of different clock branches
+top_10,sfp_top,clock tree (failed),370.224x264.33,-25.4,-4925.2,-41.2,,,,,,,"lane_09 views and enables at the tile port and pass-through; hold repair stopped at its buffer limit (RSZ-0060, 18197 buffers) with 9866 hold endpoints, nearly all shift paths between flops of different clock branches"
 top_11,sfp_top,GDS and sign-off,370.224x264.33,-24.6,-244.5,met,0,15,92296.4,74335,16.3,,commit bc1d82b against lane_09 views; signoff fails slack (26 endpoints); slew (164 pins at SS); IR 4.19% VDD and 6.00% VSS; 15 router violations and 5 shorts at west-edge M6 pins; flat timing -24.6 ps setup and -7.6 ps hold
 top_12t,sfp_top,global route (trial),370.224x264.33,-0.01,-0.01,met,0,,,,17.2,,commit 2008181 in a separate build with lane_09 views; slices and station 1 anchored below their pins; edge pins on M4; slew margin 20%; 9250 hold buffers; targets met; stopped at global route
 lane_10,sfp_lane,GDS and sign-off,81.756x163.62,21.8,0.0,7.6,0,0,6066.5,46550,,,commit 44e9603 (rebuild of the frozen RTL from the committed flow); SIGNOFF FAIL on electrical only: 7 pins up to 0.329 ns against 0.32 at FF; sum registers 187.4 ps routed
 lane_11,sfp_lane,GDS and sign-off,81.756x163.62,22.4,0.0,6.6,0,0,6067.1,46550,,,commit f743f05 plus a 10% slew margin at global route (rerun from global route); SIGNOFF PASS; power 39.06 mW
 eco_01,sfp_lane,ECO detailed route (stopped),81.756x163.62,,,,1928,5063,,,,,cone replacement on lane_11: 3032 cells removed and 3516 added; routing did not converge
-top_13,sfp_top,detailed route (database lost),370.224x264.33,-1.26,-4.1,met,0,0,,,,,lane_11 views and the new grid; GRT 25 slew violations, 11393 hold buffers; detailed route 0 violations in 76 min; stage failed afterwards on a hook naming a removed script, so 5_2_route.odb was not written
+top_13,sfp_top,detailed route (database lost),370.224x264.33,-1.26,-4.1,met,0,0,,,,,"lane_11 views and the new grid; GRT 25 slew violations, 11393 hold buffers; detailed route 0 violations in 76 min; stage failed afterwards on a hook naming a removed script, so 5_2_route.odb was not written"
 eco_02,sfp_lane,ECO detailed route (not converged),81.756x163.62,,,,0,195,,,,,new cells spread by global placement with the old cells fixed; GRT overflow 0; detailed route stalled near 195 violations after iteration 6; flag path -58.5 ps before routing (placement parasitics)
 eco_03,sfp_lane,ECO repair route (stopped),81.756x163.62,-30.9,,8.4,0,13,,,,,every wire destroyed and the lane routed again in full after repair at global route: 0 router violations in 23 min; flag path -30.9 ps after routing (flow's own extraction); the repair after routing added 57 hold buffers at the flow's 15 ps margin and their reroute among kept wires stayed at 13 violations with the router at 24 GB; stopped by hand to keep the top's route alive
 top_14,sfp_top,GDS and sign-off (DRC stopped),370.224x264.33,-58.2,-9407,-2.0,0,0,,,,,top_13 rerouted from global route: router 0 violations in 81 min (23.3 GB); sign-off setup -58.2 ps at 632 endpoints (pt_in to station 1 and engine tokens to the slices); 50 slew pins; port skew 66.6 ps at 258 registers; lane master in the database is lane_09's; routing and LVS clean
@@ -31,10 +31,10 @@ repair_r3,sfp_top,route repair (stopped),370.224x264.33,,,,0,584209,,,,,top_14 d
 repair_r4,sfp_top,route repair (stopped),370.224x264.33,,,,0,582987,,,,,incremental global route with every guide kept; 582987 violations at 20% of the first pass; cause open
 eco_04,sfp_lane,ECO GDS-ready database,81.756x163.62,-11.5,,8.4,0,0,,,,,hold after routing repaired only where it fails; flag path -11.5 ps after the reroute of four resized cells (flow extraction)
 eco_05,sfp_lane,ECO second route (stopped),81.756x163.62,-30.5,,8.5,0,,,,,,flag clock behind two delay buffers; -30.5 ps after the first detailed route; superseded by eco_06
-eco_06,sfp_lane,ECO sign-off,81.756x163.62,9.2,0.0,8.7,0,12553,6118.8,49416,,,setup repaired to 25 ps at global route; sign-off passes timing (SS +9.2 ps, FF hold +8.7 ps), IR 0.67%, bench 15/15, frozen; fails routing, DRC and LVS because extraction dropped the router's patches
-eco_07,sfp_lane,ECO sign-off,81.756x163.62,6.0,0.0,8.9,0,0,6118.8,49416,,,database written before extraction and no repair after routing; all 29 sign-off checks pass (routing, DRC and LVS clean); the first run failed only its record check, and the run with --record followed
+eco_06,sfp_lane,ECO sign-off,81.756x163.62,9.2,0.0,8.7,0,12553,6118.8,49416,,,"setup repaired to 25 ps at global route; sign-off passes timing (SS +9.2 ps, FF hold +8.7 ps), IR 0.67%, bench 15/15, frozen; fails routing, DRC and LVS because extraction dropped the router's patches"
+eco_07,sfp_lane,ECO sign-off,81.756x163.62,6.0,0.0,8.9,0,0,6118.8,49416,,,"database written before extraction and no repair after routing; all 29 sign-off checks pass (routing, DRC and LVS clean); the first run failed only its record check, and the run with --record followed"
 lane_12,sfp_lane,GDS and sign-off,81.756x163.62,23.3,0.0,5.5,0,0,6055.2,46550,,,make final-lane abstract-lane at 8 threads on a new machine (commit 1fee2cc; lane files as for lane_11); signoff run signoff/sfp_lane.toml: SIGNOFF PASS in one run (29 checks; record check passed against lane_11's row); power 39.00 mW; IR 0.67%
-eco_08,sfp_lane,ECO and sign-off,81.756x163.62,30.6,0.0,9.7,0,0,6117.3,49410,,,make eco-lane eco-lane-views at 8 threads on lane_12 (commit 1fee2cc): 2995 cells removed and 3510 added; 45921 nets rerouted, 0 router violations in one pass; signoff run signoff/sfp_lane_eco.toml: every check passed, record failed on setup (30.6 against eco_07's 6.0 ps, a different base lane); the run with --record then gave SIGNOFF PASS (29 checks); power 39.25 mW
+eco_08,sfp_lane,ECO and sign-off,81.756x163.62,30.6,0.0,9.7,0,0,6117.3,49410,,,"make eco-lane eco-lane-views at 8 threads on lane_12 (commit 1fee2cc): 2995 cells removed and 3510 added; 45921 nets rerouted, 0 router violations in one pass; signoff run signoff/sfp_lane_eco.toml: every check passed, record failed on setup (30.6 against eco_07's 6.0 ps, a different base lane); the run with --record then gave SIGNOFF PASS (29 checks); power 39.25 mW"
 top_15,sfp_top,GDS and sign-off,370.224x264.33,-67.0,-1847,0.65,0,0,12515.6,74335,16.2,,make final-top at 8 threads from synthesis against lane_12's views (commit 1fee2cc); GRT -3.3 ps; detailed route 0 violations in 110 min; signoff run signoff/sfp_top.toml complete in one run: fails on setup (63 endpoints; pt_in_valid into station 1); slew 133 pins SS; port skew 90.9 ps (head registers 91 ps late behind three delay buffers); clock slew 60.1 ps TT on 4 pins; hold; DRC; routing; LVS; macros and goals pass; power 226.2 mW
 repair_r5,sfp_top,route repair (stopped),370.224x264.33,,,,0,8208,,,,,top_15 with the route repair started from the final stage's SPEF: 129 cells added; first router iteration ended at 8208 violations (top_14's repairs: over 580000 at 20%); stopped for repair_r6
 repair_r6,sfp_top,route repair (failed),370.224x264.33,,,,0,946,,,,,top_15 brought to the clock plan (two head delay buffers removed; one leaf driver BUFx8 to BUFx12) and repaired: 183 cells added; 81 resized; 2 removed; 2017 nets rerouted at 8 threads; router 8443 violations after the first iteration and 960 after the second; stopped in the third on DRT-1231 (g_engine[2].u_engine.p3_high[24]/SI without access point)
@@ -47,3 +47,5 @@ repair_r9c,sfp_top,route repair (failed),370.224x264.33,,,,,,,,,,top_15 at 12 th
 eco_trial_r8,sfp_top,ECO estimate,370.224x264.33,15.1,,12.0,,,,,,,top ECO stage on repair_r8 up to the repaired estimate (REPAIR_ESTIMATE_ONLY=1; commit 845283f): 444 cells added; long-wire and load buffers BUFx4f to BUFx16f; no BUFx2 wire buffer; not routed
 repair_r9,sfp_top,route repair (stopped),370.224x264.33,15.4,,12.0,0,12,,,,,top_15 at 12 threads (commit 845283f): 32 input-port buffers at 256 ps; repaired estimate setup +15.4 ps; hold +12.0 ps; router at 12 violations from the 27th to the 51st iteration (9 to 13); stopped without a report
 repair_r10,sfp_top,route repair and sign-off,370.224x264.33,-60.9,-1674,4.0,0,0,12582,74335,16.1,,top_15 at 12 threads (commit d5a6b22): clock plan; 11 input-port buffers; 654 cells added; 68 resized; every net routed again (93079): 0 router violations in 72 min; signoff run signoff/sfp_top.toml --record: SIGNOFF FAIL only on the stale clocks pending row; with the row removed a second complete run --record gave SIGNOFF OPEN (26 passed); setup -60.9 ps SS at 54 endpoints and 55 slew pins SS all on net16815 (pt_in_valid into station 1); hold +4.0 ps FF; port skew 40.9 ps (met); IR tool row; DRC; LVS; routing pass; power 226.39 mW
+trial_r11,sfp_top,route repair estimate,370.224x264.33,15.4,,12.0,,,,,,,top_15 at 12 threads (commit f9263be; REPAIR_ESTIMATE_ONLY=1): 3 nets of more than 32 loads over 300 ps at SS on their extraction split into 12 buffers (net16815; net14842; net17412); repaired estimate as repair_r10; not routed
+repair_r11,sfp_top,route repair and sign-off,370.224x264.33,8.7,0,3.5,0,0,12583,74335,16.1,,top_15 at 12 threads (commit f9263be): clock plan; 11 input-port buffers; 3 high-fanout nets split (12 buffers); 664 cells added; 67 resized; every net routed again (93081): 0 router violations in 67 min; first signoff run --record -j 3 failed only on the stale slack and electrical pending rows and was stopped; rows removed; second complete run --record -j 3: SIGNOFF OPEN (28 passed; open: ir tool row); setup +8.7 ps SS; hold +3.5 ps FF (memory write data; estimate); 0 slew pins; port skew 41.6 ps; clock slew 56.2 ps; DRC; LVS; routing pass; power 226.38 mW; utilization 73.9%; flat timing PASS in all four sessions; ir-spread 0.97%/0.99% PASS

@@ -15,7 +15,7 @@ gds = "build/eco/sfp_top/results/6_final.gds"
 [frozen]
 start = "build/sfp_top/repair/results/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "the top's RTL is unchanged, so its logic differs only by the buffers and sizes of timing repair against the new lane views; the lanes keep their outline and pins, so the top's pins, pin order and outline stand"
+reason = "the top's RTL is unchanged, so its logic differs only by the buffers, sizes and threshold-voltage swaps of timing repair against the new lane views; the lanes keep their outline and pins, so the top's pins, pin order and outline stand"
 
 # The ECO's copies of the constraints time drn_spare, which now carries the
 # lane's overflow flag.
