@@ -246,26 +246,31 @@ functional mode the budget is 0 to 472 ps, which gives each side half the
 cycle less the uncertainty, and in shift mode 0 to 5,000 ps.
 
 The slacks were measured in the flat timing of the ECO'd design
-(``eco_top_01`` with ``eco_08``: both levels' netlists and SPEF, the ECO's
+(``eco_top_02`` with ``eco_08``: both levels' netlists and SPEF, the ECO's
 top SDC), read through each lane's pins, setup at SS and hold at FF in
 functional mode. The worst lane is named.
 
 ========================================  ===  ======================  =====================
 pins                                      dir  setup, SS (ps)          hold, FF (ps)
 ========================================  ===  ======================  =====================
-``tok_valid``, ``tok_data[143:0]``        in   253.0 (``u_lane2``)     52.9 (``u_lane2``)
-``tok_ready``                             out  158.8 (``u_lane2``)     63.2 (``u_lane3``)
-``drn_ready``                             in   237.3 (``u_lane2``)     68.5 (``u_lane1``)
-``drn_valid``, ``drn_data[63:0]``,        out  227.8 (``u_lane1``)     66.1 (``u_lane0``)
+``tok_valid``, ``tok_data[143:0]``        in   256.5 (``u_lane2``)     53.9 (``u_lane2``)
+``tok_ready``                             out  152.6 (``u_lane2``)     64.1 (``u_lane3``)
+``drn_ready``                             in   234.6 (``u_lane2``)     67.8 (``u_lane1``)
+``drn_valid``, ``drn_data[63:0]``,        out  228.3 (``u_lane1``)     65.7 (``u_lane0``)
 ``drn_spare``
-``rst_n``                                 in   518.6 (``u_lane3``)     52.0 (``u_lane1``)
-``scan_in[3:0]``                          in   false path in func      92.8 (``u_lane0``)
-``scan_out[3:0]``                         out  false path in func      118.8 (``u_lane0``)
+``rst_n``                                 in   518.5 (``u_lane3``)     52.1 (``u_lane1``)
+``scan_in[3:0]``                          in   false path in func      89.8 (``u_lane0``)
+``scan_out[3:0]``                         out  false path in func      116.3 (``u_lane0``)
 ========================================  ===  ======================  =====================
 
 * ``drn_spare`` carries the overflow flag in the ECO'd design and is timed
-  with the drain data; the collector's path for it is met (hold at FF
-  repaired in ``eco_top_01``).
+  with the drain data; the collector's path for it is met.
+* The top's side of ``tok_ready`` uses more than its budget: measured
+  against the lane's 472 ps output budget it keeps -12.5 ps at SS (setup)
+  and -2.5 ps at FF (hold), so the top logic behind the pin takes about
+  12 ps more than the lane's budget leaves it. The flat paths meet with
+  the lane's own margin (152.6 and 64.1 ps), but a lane placed with less
+  margin at that pin would not; every other group keeps its budget.
 * ``scan_en`` is held by case analysis in both modes, so no path through it
   is timed. The lanes' ``scan_in`` and ``scan_out`` are setup false paths in
   functional mode (about 300 um from the south edge to the lanes and back,
@@ -276,15 +281,15 @@ The whole flat run of the ECO'd design, by mode and corner:
 =====  ======  ==========  =========  ======
 mode   corner  setup (ps)  hold (ps)  result
 =====  ======  ==========  =========  ======
-func   SS      -66.2       21.6       FAIL
-shift  SS      721.7       21.6       PASS
-func   FF      158.9       5.1        PASS
-shift  FF      832.1       5.1        PASS
+func   SS      11.1        21.5       PASS
+shift  SS      720.9       21.5       PASS
+func   FF      163.7       5.1        PASS
+shift  FF      831.7       5.1        PASS
 =====  ======  ==========  =========  ======
 
-The only miss is the top's own pass-through input into station 1, which
-its sign-off reports at -64.2 ps. Paths inside the lanes keep 30.6 ps of
-setup at SS and 5.1 ps of hold at FF.
+Every session passes. The worst setup path is a voxel stream input into
+its load register; paths inside the lanes keep 30.6 ps of setup at SS and
+5.1 ps of hold at FF.
 
 Scan
 ----
@@ -406,25 +411,22 @@ or comes from the run named.
 
 * The lane and the ECO'd lane pass sign-off (``lane_12``, ``eco_08``; the
   ECO'd lane also under the release bars).
-* The closed top (``repair_r10``, the route repair of ``top_15``) is
-  SIGNOFF OPEN: setup -60.9 ps at SS at 54 pass-through endpoints and 55
-  slew pins at SS, all on the pass-through enable net ``net16815`` (118
-  loads, left unsplit by the repair), and the IR tool row. Hold (+4.0 ps
-  at FF), port skew (40.9 ps), DRC, routing and LVS pass.
-* The ECO'd top (``eco_top_01``, built on the earlier ``repair_r8``)
-  misses setup by 67.2 ps on the pass-through input into station 1 (a
-  small repair buffer on a long wire); five slew pins at SS, port skew
-  53.8 ps at two geometry registers and the IR tool row remain. Hold, DRC,
-  LVS, routing and the frozen checks pass. The ECO has not run on
-  ``repair_r10``.
-* Top IR drop: sign-off's analysis reads 3.00% and 4.49% with each lane's
-  power on one row; the own check with the lane load in place reads 0.97%
-  VDD and 0.99% VSS on ``repair_r10`` (estimate, typical-only memories).
+* The closed top (``repair_r11``, the route repair of ``top_15``) and the
+  ECO'd top (``eco_top_02``, the ECO on ``repair_r11`` with a final
+  threshold-voltage swap of six cells) are SIGNOFF OPEN on the IR row
+  alone: setup +8.7 and +11.5 ps at SS, hold +3.5 and +11.1 ps at FF, no
+  slew pin, port skew 41.6 and 41.2 ps; DRC, routing, LVS and (for the
+  ECO) the frozen checks pass. Neither top is signed off.
+* Top IR drop: sign-off's analysis reads 3.00% and 4.49% (ECO'd top 3.02%
+  and 4.52%) with each lane's power on one row, a fault of the analysis
+  listed in ``signoff/pending``; the own check with the lane load in place
+  reads 0.97% VDD and 0.99% VSS on both tops (estimate, typical-only
+  memories).
 * The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
   kept for the ECO (``lane_12``); the ECO'd lane keeps +30.6 ps into the
   accumulators after routing (``eco_08``).
 * The pass-through link between two projectors has not been timed at chip
-  level, and ``pt_in`` into station 1 is the top's tightest input.
+  level; ``pt_in`` into station 1 keeps about 10 ps at SS in both tops.
 * Only the scan shift is simulated. No capture pattern and no chain order
   file for a tester is produced.
 * The memories have typical views only, so paths through them, power and IR

@@ -26,30 +26,30 @@ sfp_lane_eco,synth_cells,46832
 sfp_lane_eco,timed_endpoints,16342
 sfp_lane_eco,wire_length_um,223895
 sfp_top,bench_lane_tokens_per_kcycle,2972
-sfp_top,cell_area_um2,12582.2
+sfp_top,cell_area_um2,12583.4
 sfp_top,core_area_um2,97461.5
 sfp_top,die_area_um2,97861.3
 sfp_top,excepted_endpoints,1336
 sfp_top,exceptions,18
-sfp_top,hold_slack_ns,0.003971
+sfp_top,hold_slack_ns,0.003485
 sfp_top,max_delays_ns,0.943
 sfp_top,period_ns,0.943
-sfp_top,power_mw,226.391
-sfp_top,setup_slack_ns,-0.06086
+sfp_top,power_mw,226.381
+sfp_top,setup_slack_ns,0.008694
 sfp_top,synth_cells,74335
 sfp_top,timed_endpoints,55394
-sfp_top,wire_length_um,907040
+sfp_top,wire_length_um,907169
 sfp_top_eco,bench_lane_tokens_per_kcycle,2972
-sfp_top_eco,cell_area_um2,12551.4
+sfp_top_eco,cell_area_um2,12591.5
 sfp_top_eco,core_area_um2,97461.5
 sfp_top_eco,die_area_um2,97861.3
 sfp_top_eco,excepted_endpoints,1336
 sfp_top_eco,exceptions,16
-sfp_top_eco,hold_slack_ns,0.000978
+sfp_top_eco,hold_slack_ns,0.01106
 sfp_top_eco,max_delays_ns,0.943
 sfp_top_eco,period_ns,0.943
-sfp_top_eco,power_mw,227.313
-sfp_top_eco,setup_slack_ns,-0.064156
+sfp_top_eco,power_mw,227.407
+sfp_top_eco,setup_slack_ns,0.01146
 sfp_top_eco,synth_cells,74335
 sfp_top_eco,timed_endpoints,55402
-sfp_top_eco,wire_length_um,908431
+sfp_top_eco,wire_length_um,907022
