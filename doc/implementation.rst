@@ -337,8 +337,12 @@ extraction. In order:
   the placer takes the buffers to the nearest free rows, on either side
   of the lane and below it;
 * a ``BUFx6f`` at the pin of each input port whose loads read more than
-  300 ps at SS, and of each port whose chain was bypassed from the pin;
-* each net of more than 32 loads whose loads read more than 300 ps split
+  270 ps at SS, and of each port whose chain was bypassed from the pin.
+  The router lays every net again, and a port net that the stage leaves
+  alone read up to 48 ps or 17% more after it (top_16 against
+  ``repair_r13`` and ``repair_r14``), so the threshold sits 50 ps under
+  the library's 320 ps;
+* each net of more than 32 loads whose loads read more than 270 ps split
   by load position, 32 loads a buffer;
 * repair of slew and capacitance, setup repair to 15 ps and hold repair to
   12 ps past zero, without buffer removal;

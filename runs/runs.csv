@@ -61,3 +61,4 @@ repair_r13,sfp_top,route repair and sign-off (make signoff),370.224x264.33,17.7,
 eco_top_04,sfp_top,ECO and sign-off (make signoff),370.224x264.33,15.4,0.0,10.1,0,0,12540,74335,,,"make signoff in the same clone: top ECO on repair_r13 with eco_09's views at 12 threads: 79 cells added (port_buffer_12 at pt_in_data[420]); 93527 nets routed to 0 violations; vt_swap 0 cells; signoff run signoff/sfp_top_eco.toml -j 6: SIGNOFF FAIL (29 passed; failed clocks: port skew 47.5 ps at u_vox_load.wr_data[24] against 47.15; open ir tool row 3.02%/4.52%); setup +15.4 ps SS; hold +10.1 ps FF; 0 slew pins; frozen pass; power 227.33 mW; targets met; scan shift PASS"
 plan_late,sfp_top,top ECO clock plan only,370.224x264.33,,,,,,,,,,"the top ECO stage on repair_r13 with the late port-register step (52b11e6), REPAIR_PLAN_ONLY=1, 4 threads: 4 leaves of u_vox_load.head_clk to BUFx8_ASAP7_75t_SL; latest port register 46.4 to 40.9 ps after the mean (estimate before routing); not routed"
 repair_r14,sfp_top,route repair and sign-off (scratch clone),370.224x264.33,8.6,0.0,10.5,0,0,12531,74335,,,"route repair at 232c673 on top_16 in a scratch clone at 8 threads (outside make signoff): 5 chains bypassed and 5 port buffers for them; 0 router violations; final +1.6 ps at SS (pt_in_data[312]); vt_swap 2 cells +9.5 ps; signoff run signoff/sfp_top.toml -j 8: SIGNOFF FAIL (26 passed; failed electrical: input107/A 322.5 ps on pt_in_data[135] (283.1 ps on top_16 before the reroute); clocks: port skew 47.7 ps at u_vox_load.wr_data[24]; levels and record: no lane sign-off in the scratch clone, so power (70.3 mW) and IR left the lanes out and are not valid); setup +8.6 ps SS; hold +10.5 ps FF"
+trial_r16,sfp_top,route repair estimate only,370.224x264.33,16.0,,12.0,,,,74335,,,"route repair up to the repaired estimate on top_16 with the input-port and high-fanout threshold at 270 ps (was 300 ps): 31 port buffers (26 over the threshold, 5 for bypassed chains), 4 high-fanout nets split with 14 buffers (net16258 at 282.7 ps added); late port registers: 3 leaves to SLVT, latest 46.0 to 40.5 ps (estimate); 370 cells added; repaired estimate +16.0 ps setup SS, +12.0 ps hold FF; not routed"

@@ -504,16 +504,17 @@ foreach port [all_inputs -no_clocks] {
 # repair_design leaves a net driven by an input port as it is. The six
 # slew pins left on repair_r8 (worst wire19027/A, 394 ps at SS against the
 # library's 320 ps) are each the first cell behind a pass-through input, a
-# long wire from the pin. A port net whose loads read more than 300 ps at
-# SS, the library's 320 ps less twice the rise from this session's reading
-# to sign-off's on repair_r8 (384.2 to 394.0 ps at wire19027/A), gets a
-# buffer at its pin. The pass-through pins lie over lane 2, so legalization
-# takes the buffers to the head of the channel east of it, 60 to 80 um
-# above the first loads. With a 256 ps threshold (the repair's slew
-# margin), 32 buffers stood there and the router stalled near 12
-# violations (repair_r9, stopped before its report, so where they lay is
-# not known); the threshold keeps the buffers to the pins that need them.
-set port_slew_limit_ps 300.0
+# long wire from the pin. The router lays every net again, and a port net
+# that repair leaves alone reads up to 48 ps or 17% more after it
+# (pt_in_data[229] 261.7 to 307.2 ps, pt_in_data[135] 283.1 to 322.5 ps,
+# top_16 against repair_r13 and repair_r14), so a port net whose loads
+# read more than 270 ps at SS (50 ps, or a factor of 1.185, under the
+# library's 320 ps) gets a buffer at its pin. The pass-through pins lie over lane 2, so legalization takes the buffers
+# to the head of the channel east of it, 60 to 80 um above the first
+# loads. With a 256 ps threshold, 32 buffers stood there and the router
+# stalled near 12 violations (repair_r9, before the port chains were
+# bypassed; stopped before its report, so where they lay is not known).
+set port_slew_limit_ps 270.0
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set port_buffers 0
 set port_index 0
