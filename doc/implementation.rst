@@ -336,12 +336,12 @@ extraction. In order:
   global route buffers a pass-through net along its tree over lane 2, and
   the placer takes the buffers to the nearest free rows, on either side
   of the lane and below it;
-* a ``BUFx6f`` halfway between pin and loads of each input port whose
-  loads read more than 270 ps at SS, and of each port whose chain was
-  bypassed from the pin. Set at the pin, the buffers stood in one spot at
-  the head of the channel east of lane 2 (29 of 31 within 3 um on
-  ``trial_r16``); halfway, they spread down the channel by their loads'
-  height (175 to 249 um on ``trial_r17``).
+* a ``BUFx6f`` at the pin of each input port whose loads read more than
+  270 ps at SS, and of each port whose chain was bypassed from the pin.
+  Legalization takes them to the head of the channel east of lane 2
+  (29 of 31 within 3 um on ``trial_r16``). Set halfway to the loads, they
+  spread down the channel, but the port's wire to them read up to 434 ps
+  after routing (``repair_r15``).
   The router lays every net again, and a port net that the stage leaves
   alone read up to 48 ps or 17% more after it (top_16 against
   ``repair_r13`` and ``repair_r14``), so the threshold sits 50 ps under

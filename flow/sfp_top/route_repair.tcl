@@ -509,13 +509,16 @@ foreach port [all_inputs -no_clocks] {
 # (pt_in_data[229] 261.7 to 307.2 ps, pt_in_data[135] 283.1 to 322.5 ps,
 # top_16 against repair_r13 and repair_r14), so a port net whose loads
 # read more than 270 ps at SS (50 ps, or a factor of 1.185, under the
-# library's 320 ps) gets a buffer halfway between its pin and its
-# loads. The pass-through pins lie over lane 2, and a buffer set at the
-# pin is legalized to the head of the channel east of it: on trial_r16,
-# 29 of 31 stood within 3 um of (276, 262), where the router of repair_r9
-# stalled near 12 violations with 32 (stopped before its report). Halfway
-# spreads them down the channels by their loads' height and halves the
-# wire that the port drives.
+# library's 320 ps) gets a buffer at its pin. The pass-through pins lie
+# over lane 2, and legalization takes the buffers to the head of the
+# channel east of it (29 of 31 within 3 um of (276, 262) on trial_r16).
+# Set halfway to the loads instead, they spread down that channel, but
+# the port's own wire to them then read up to 434 ps at SS after routing
+# (repair_r15, 10 port nets over 320 ps): these wires take long routes
+# through the channel head, and the buffer belongs next to the pin.
+# repair_r9's router stalled near 12 violations with 32 buffers at the
+# pins (256 ps, before the port chains were bypassed; where the
+# violations lay is not known).
 set port_slew_limit_ps 270.0
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
@@ -543,14 +546,6 @@ foreach port [all_inputs -no_clocks] {
   if {$worst <= $port_slew_limit_ps && !$bypassed} {
     continue
   }
-  set load_x 0
-  set load_y 0
-  foreach iterm $loads {
-    set load_x [expr {$load_x + [lindex [[$iterm getInst] getLocation] 0]}]
-    set load_y [expr {$load_y + [lindex [[$iterm getInst] getLocation] 1]}]
-  }
-  set load_x [expr {$load_x / [llength $loads]}]
-  set load_y [expr {$load_y / [llength $loads]}]
   set port_index [::free_index port_buffer $port_index]
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_index]
   set net [odb::dbNet_create $block port_buffer_net_$port_index]
@@ -562,10 +557,8 @@ foreach port [all_inputs -no_clocks] {
   [$buffer findITerm Y] connect $net
   set box [$bterm getBBox]
   set core [$block getCoreArea]
-  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $load_x) / 2}]
-  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $load_y) / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   ::note "input ports: port_buffer_$port_index at [get_full_name $port], [llength $loads] loads,\
