@@ -405,6 +405,63 @@ not in this run. The scratch clone held no sign-off run of the lane, so
 out: 70.3 mW, and the IR check passed under its pending row. Those two
 figures of this run are not valid and are not used anywhere.
 
+A port net's slew moves with the reroute
+----------------------------------------
+
+Worst load slew of each input port's net, OpenSTA sessions on the final
+databases with their own extraction at SS, for the ports whose loads are
+the same cells at the same places in all three (130 ports reading over
+150 ps on ``top_16``)::
+
+    repair_r13 against top_16   mean ratio 0.987, sd 0.079, largest rise +48.0 ps (pt_in_data[436], 165.9 to 213.9 ps)
+    repair_r14 against top_16   mean ratio 0.982, sd 0.081, largest rise +43.5 ps (pt_in_data[229], 261.7 to 305.2 ps)
+    ports over 200 ps           largest ratio 1.174 (pt_in_data[229], repair_r13)
+
+The route repair lays every net again from no wires, so a port net it
+leaves alone still changes. ``pt_in_data[135]`` (pin at 264.1, 264.3 um,
+one ``BUFx2`` at 279.2, 233.6 um, 46 um apart) carries 40.1 fF on
+``top_16``, 43.4 fF on ``repair_r13`` and 45.6 fF on ``repair_r14`` in
+the extracted files, the wire of a route several times its span; its
+slew went 283.1, 291.0, 322.5 ps. A threshold 20 ps under the limit does
+not hold that.
+
+Fix (fc211f1): the input-port and high-fanout threshold goes from 300 to
+270 ps, 50 ps (a factor of 1.185) under the library's 320 ps, above the
+largest rise and ratio seen. At 270 ps the estimate-only ``trial_r16``
+put 31 port buffers, and legalization took 29 of them to within 3 um of
+(276, 262) um, the head of the channel east of lane 2, since the pins lie
+over the lane: the crowding near which ``repair_r9``'s router stalled
+with 32 buffers (before the port chains were bypassed).
+
+A second step (2150bb0) set each port buffer halfway between its pin and
+its loads, so that they spread down the channel by their loads' height
+(y 175.2 to 248.9 um in ``trial_r17``). ``make signoff`` ran the route
+repair with it (``repair_r15``, 12 threads, 15:03 to 16:05): 0 router
+violations, final -17.5 ps at SS and +12.1 ps after 10 swaps, hold
++11.4 ps at FF. The port's own wire to the buffer then read far more
+than the estimate gave. Worst load slew of the buffered port nets on
+``repair_r15``'s extraction against the Manhattan distance from pin to
+buffer (OpenSTA session, SS)::
+
+    repair_r14, at the pin     10 to 46 um     21 to 46 ps, two at 116 and 165 ps (15 nets)
+    repair_r15, halfway        26 to 60 um     34 to 286 ps, 5 of 16 over 150 ps
+    repair_r15, halfway        61 to 133 um    65 to 434 ps, 12 of 15 over 150 ps, 6 over 320 ps
+
+These wires take long routes through the channel head (``pt_in_data[135]``
+above), so the buffer belongs next to the pin. The run was stopped in the
+top ECO and the step reverted (4605d74): buffers at the pin, threshold
+270 ps.
+
+==================================  ==============  ==============  ==============
+repaired estimate on ``top_16``     ``trial_r15``   ``trial_r16``   ``trial_r17``
+==================================  ==============  ==============  ==============
+threshold, port buffers set at      300 ps, pin     270 ps, pin     270 ps, halfway
+port buffers (bypassed ports)       15 (5)          31 (5)          31 (5)
+nets split by fanout                3               4               4
+setup SS / hold FF (ps)             +16.0 / +12.0   +16.0 / +12.0   +16.0 / +12.0
+routed                              ``repair_r14``  this run        ``repair_r15``
+==================================  ==============  ==============  ==============
+
 Not run
 -------
 

@@ -63,4 +63,4 @@ plan_late,sfp_top,top ECO clock plan only,370.224x264.33,,,,,,,,,,"the top ECO s
 repair_r14,sfp_top,route repair and sign-off (scratch clone),370.224x264.33,8.6,0.0,10.5,0,0,12531,74335,,,"route repair at 232c673 on top_16 in a scratch clone at 8 threads (outside make signoff): 5 chains bypassed and 5 port buffers for them; 0 router violations; final +1.6 ps at SS (pt_in_data[312]); vt_swap 2 cells +9.5 ps; signoff run signoff/sfp_top.toml -j 8: SIGNOFF FAIL (26 passed; failed electrical: input107/A 322.5 ps on pt_in_data[135] (283.1 ps on top_16 before the reroute); clocks: port skew 47.7 ps at u_vox_load.wr_data[24]; levels and record: no lane sign-off in the scratch clone, so power (70.3 mW) and IR left the lanes out and are not valid); setup +8.6 ps SS; hold +10.5 ps FF"
 trial_r16,sfp_top,route repair estimate only,370.224x264.33,16.0,,12.0,,,,74335,,,"route repair up to the repaired estimate on top_16 with the input-port and high-fanout threshold at 270 ps (was 300 ps): 31 port buffers (26 over the threshold, 5 for bypassed chains), 4 high-fanout nets split with 14 buffers (net16258 at 282.7 ps added); late port registers: 3 leaves to SLVT, latest 46.0 to 40.5 ps (estimate); 370 cells added; repaired estimate +16.0 ps setup SS, +12.0 ps hold FF; not routed"
 trial_r17,sfp_top,route repair estimate only,370.224x264.33,16.0,,12.0,,,,74335,,,"route repair up to the repaired estimate on top_16 with each input-port buffer set halfway between its pin and its loads: the 31 port buffers legalize into the channel east of lane 2 from y 175.2 to 248.9 um (trial_r16: 29 of 31 within 3 um of (276, 262)); 366 cells added; repaired estimate +16.0 ps setup SS, +12.0 ps hold FF; not routed"
-repair_r15,sfp_top,route repair (make signoff in the release clone; stopped after the stage),370.224x264.33,12.1,,11.4,0,,,74335,,,"route repair at 2150bb0 on top_16, 12 threads, 31 port buffers set halfway between pin and loads: 0 router violations; final -17.5 ps at SS, vt_swap 10 cells +12.1 ps, hold +11.4 ps FF; port nets read on its extraction (OpenSTA session, SS): 10 over 320 ps, worst pt_in_data[250] 434.2 ps into port_buffer_20 at 274.4, 175.2 um; make signoff stopped in the top ECO, no sign-off run"
+repair_r15,sfp_top,route repair (make signoff in the release clone; stopped after the stage),370.224x264.33,12.1,,11.4,0,,,74335,,,"route repair at 2150bb0 on top_16, 12 threads, 31 port buffers set halfway between pin and loads: 0 router violations; final -17.5 ps at SS, vt_swap 10 cells +12.1 ps, hold +11.4 ps FF; port nets read on its extraction (OpenSTA session, SS): 6 over 320 ps (16 over 270 ps), worst pt_in_data[250] 434.2 ps into port_buffer_20 at 274.4, 175.2 um; make signoff stopped in the top ECO, no sign-off run"

@@ -514,7 +514,7 @@ foreach port [all_inputs -no_clocks] {
 # channel east of it (29 of 31 within 3 um of (276, 262) on trial_r16).
 # Set halfway to the loads instead, they spread down that channel, but
 # the port's own wire to them then read up to 434 ps at SS after routing
-# (repair_r15, 10 port nets over 320 ps): these wires take long routes
+# (repair_r15, 6 port nets over 320 ps): these wires take long routes
 # through the channel head, and the buffer belongs next to the pin.
 # repair_r9's router stalled near 12 violations with 32 buffers at the
 # pins (256 ps, before the port chains were bypassed; where the
