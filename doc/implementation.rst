@@ -336,12 +336,15 @@ extraction. In order:
   global route buffers a pass-through net along its tree over lane 2, and
   the placer takes the buffers to the nearest free rows, on either side
   of the lane and below it;
-* a ``BUFx6f`` at the pin of each input port whose loads read more than
-  270 ps at SS, and of each port whose chain was bypassed from the pin.
-  Legalization takes them to the head of the channel east of lane 2
-  (29 of 31 within 3 um on ``trial_r16``). Set halfway to the loads, they
-  spread down the channel, but the port's wire to them read up to 434 ps
-  after routing (``repair_r15``).
+* a ``BUFx6f`` near the pin of each input port whose loads read more
+  than 270 ps at SS, and of each port whose chain was bypassed from the
+  pin, each set below its pin by one of ten steps of four rows in turn.
+  Legalization takes them to the head of the channel east of lane 2; set
+  at the pins, 29 of 31 stood within 3 um (``trial_r16``) and the router
+  ended on one short between two port nets there (``repair_r16``); with
+  the steps they spread over the top 10 um of the channel
+  (``trial_r18``). Set halfway to the loads, the port's wire to them read
+  up to 434 ps after routing (``repair_r15``).
   The router lays every net again, and a port net that the stage leaves
   alone read up to 48 ps or 17% more after it (top_16 against
   ``repair_r13`` and ``repair_r14``), so the threshold sits 50 ps under

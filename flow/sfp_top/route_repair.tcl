@@ -509,17 +509,22 @@ foreach port [all_inputs -no_clocks] {
 # (pt_in_data[229] 261.7 to 307.2 ps, pt_in_data[135] 283.1 to 322.5 ps,
 # top_16 against repair_r13 and repair_r14), so a port net whose loads
 # read more than 270 ps at SS (50 ps, or a factor of 1.185, under the
-# library's 320 ps) gets a buffer at its pin. The pass-through pins lie
+# library's 320 ps) gets a buffer near its pin. The pass-through pins lie
 # over lane 2, and legalization takes the buffers to the head of the
-# channel east of it (29 of 31 within 3 um of (276, 262) on trial_r16).
-# Set halfway to the loads instead, they spread down that channel, but
-# the port's own wire to them then read up to 434 ps at SS after routing
-# (repair_r15, 6 port nets over 320 ps): these wires take long routes
-# through the channel head, and the buffer belongs next to the pin.
-# repair_r9's router stalled near 12 violations with 32 buffers at the
-# pins (256 ps, before the port chains were bypassed; where the
-# violations lay is not known).
+# channel east of it. Set at the pins, 29 of 31 stood within 3 um of
+# (276, 262) (trial_r16), and the router of repair_r16 ended its 64
+# iterations on one short between two port nets there (M2, 272.0,
+# 264.3 um), after 1 to 7 violations from the 5th iteration on
+# (repair_r9 stalled the same way with 32). Set halfway to the loads, they
+# spread down the channel, but the port's own wire to them then read up
+# to 434 ps at SS after routing (repair_r15, 6 port nets over 320 ps).
+# Each buffer is now set below its pin by one of ten steps of four rows,
+# in turn, so that they spread over the top 10 um of the channel, within
+# about 45 um of their pins; at the pin, repair_r14's 15 read 21 to 46 ps
+# at 10 to 46 um, two at 116 and 165 ps.
 set port_slew_limit_ps 270.0
+set port_buffer_steps 10
+set port_buffer_step_rows 4
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set port_buffers 0
@@ -558,7 +563,8 @@ foreach port [all_inputs -no_clocks] {
   set box [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  set step [expr {$port_buffers % $port_buffer_steps * $port_buffer_step_rows * [[$buffer getMaster] getHeight]}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $step, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   ::note "input ports: port_buffer_$port_index at [get_full_name $port], [llength $loads] loads,\
