@@ -428,10 +428,13 @@ or comes from the run named.
 * The pass-through link between two projectors has not been timed at chip
   level; ``pt_in`` into station 1 keeps about 10 ps at SS in both tops.
 * A clean build of the top from the committed flow (``top_16``, the
-  current clock plan from the tree on) does not reproduce these tops: its
-  route repair ends at -87.0 ps at SS on one pass-through input,
-  ``pt_in_data[403]`` into station 1 (``repair_r12``). The hand-off files
-  come from ``eco_top_02``.
+  current clock plan from the tree on) does not yet reproduce these tops
+  in sign-off: ``repair_r13`` closes setup and hold (+17.7 ps at SS,
+  +11.5 ps at FF) but misses one slew pin on a pass-through input, and its
+  ECO (``eco_top_04``) the port skew by 0.4 ps. The route repair's fixes
+  since have not yet given a routed top through ``make signoff``
+  (``repair_r14`` to ``repair_r16``, release run record). The hand-off
+  files come from ``eco_top_02``.
 * Only the scan shift is simulated. No capture pattern and no chain order
   file for a tester is produced.
 * The memories have typical views only, so paths through them, power and IR

@@ -452,20 +452,60 @@ above), so the buffer belongs next to the pin. The run was stopped in the
 top ECO and the step reverted (4605d74): buffers at the pin, threshold
 270 ps.
 
-==================================  ==============  ==============  ==============
-repaired estimate on ``top_16``     ``trial_r15``   ``trial_r16``   ``trial_r17``
-==================================  ==============  ==============  ==============
-threshold, port buffers set at      300 ps, pin     270 ps, pin     270 ps, halfway
-port buffers (bypassed ports)       15 (5)          31 (5)          31 (5)
-nets split by fanout                3               4               4
-setup SS / hold FF (ps)             +16.0 / +12.0   +16.0 / +12.0   +16.0 / +12.0
-routed                              ``repair_r14``  this run        ``repair_r15``
-==================================  ==============  ==============  ==============
+Buffers at the pins: the router ends on one short
+-------------------------------------------------
+
+``make signoff`` ran again at 4605d74 from 16:29 (the lanes SIGNOFF PASS
+once more, 29 and 30 checks). Its route repair (``repair_r16``, 12
+threads) reached the same repaired estimate as ``trial_r16``; the
+detailed router then went 25490, 2722, 1528, 102, 13 violations in its
+first five iterations and stayed between 1 and 7 for the remaining 59
+(``repair_r14``, 15 buffers: 0 by its 12th)::
+
+    REPAIR: routing: 92977 nets routed, 2201 of them on new guides, 1 router violations
+    [ERROR FLW-0963] Detailed routing left 1 violations.
+
+    violation type: Short
+            srcs: net:pt_in_data[232] net:pt_in_data[18]
+            bbox = (271.8670, 264.2760) - (272.0750, 264.2940) on Layer M2
+
+The short lies at the head of the channel east of lane 2, beside the 29
+buffers standing within 3 um of (276, 262) um. ``make signoff`` stopped
+at 18:25; the top ECO and the top sign-off runs did not run.
+
+Fix (c52ae5e): each port buffer is set below its pin by one of ten steps
+of four rows (1.08 um), in turn, before legalization. In the
+estimate-only ``trial_r18`` the 29 buffers of that channel stand over
+y 254.1 to 263.5 um and x 274.4 to 276.3 um, about twice the area, at
+most about 45 um from their pins; the repaired estimate is unchanged.
+
+==================================  ==============  ==============  ==============  ==============
+repaired estimate on ``top_16``     ``trial_r15``   ``trial_r16``   ``trial_r17``   ``trial_r18``
+==================================  ==============  ==============  ==============  ==============
+threshold, port buffers set at      300 ps, pin     270 ps, pin     270 ps,         270 ps, pin
+                                                                    halfway         less steps
+port buffers (bypassed ports)       15 (5)          31 (5)          31 (5)          31 (5)
+nets split by fanout                3               4               4               4
+setup SS / hold FF (ps)             +16.0 / +12.0   +16.0 / +12.0   +16.0 / +12.0   +16.0 / +12.0
+routed as                           ``repair_r14``  ``repair_r16``  ``repair_r15``  ``repair_r17``
+router violations left              0               1               0               see below
+port nets over 320 ps after route   1               not read        6               see below
+==================================  ==============  ==============  ==============  ==============
+
+Resumed at c52ae5e
+------------------
+
+``make signoff`` started again in the same clone at 18:48 with
+``trial_r18``'s step (``repair_r17``). This record was written while its
+route repair ran; its result, the top ECO after it and both top sign-off
+runs are not in this record.
 
 Not run
 -------
 
-The hand-off; the route repair at the fixes' commits through ``make
-signoff``. The README's top figures stay those of ``repair_r11`` and
-``eco_top_02``, which pass every sign-off check but the IR tool row; this
-run's top and ECO'd top each miss one check.
+The hand-off; a complete ``make signoff`` at any commit from 232c673 on.
+The README's top figures stay those of ``repair_r11`` and
+``eco_top_02``, which pass every sign-off check but the IR tool row;
+``repair_r13`` and ``eco_top_04`` each miss one check, ``repair_r14``
+(scratch clone) failed sign-off, and ``repair_r15`` and ``repair_r16``
+were not signed off.
