@@ -432,8 +432,8 @@ or comes from the run named.
   in sign-off: ``repair_r13`` closes setup and hold (+17.7 ps at SS,
   +11.5 ps at FF) but misses one slew pin on a pass-through input, and its
   ECO (``eco_top_04``) the port skew by 0.4 ps. The route repair's fixes
-  since have not yet given a routed top through ``make signoff``
-  (``repair_r14`` to ``repair_r16``, release run record). The hand-off
+  since have not yet given a signed-off top through ``make signoff``
+  (``repair_r14`` to ``repair_r17``, release run record). The hand-off
   files come from ``eco_top_02``.
 * Only the scan shift is simulated. No capture pattern and no chain order
   file for a tester is produced.

@@ -488,17 +488,32 @@ port buffers (bypassed ports)       15 (5)          31 (5)          31 (5)      
 nets split by fanout                3               4               4               4
 setup SS / hold FF (ps)             +16.0 / +12.0   +16.0 / +12.0   +16.0 / +12.0   +16.0 / +12.0
 routed as                           ``repair_r14``  ``repair_r16``  ``repair_r15``  ``repair_r17``
-router violations left              0               1               0               see below
-port nets over 320 ps after route   1               not read        6               see below
+router violations left              0               1               0               0
+port nets over 320 ps after route   1               not read        6               0
 ==================================  ==============  ==============  ==============  ==============
 
 Resumed at c52ae5e
 ------------------
 
 ``make signoff`` started again in the same clone at 18:48 with
-``trial_r18``'s step (``repair_r17``). This record was written while its
-route repair ran; its result, the top ECO after it and both top sign-off
-runs are not in this record.
+``trial_r18``'s step (``repair_r17``, 12 threads, 18:48 to 19:58)::
+
+    REPAIR: repaired: setup at slow 16.0 ps, at fast 152.9 ps, hold at fast 12.0 ps, at slow 23.1 ps
+    REPAIR: routing: 92977 nets routed, 2201 of them on new guides, 0 router violations
+    REPAIR: final: setup at slow -0.4 ps, at fast 160.0 ps, hold at fast 7.0 ps, at slow 23.0 ps
+    VT SWAP: after: 4 cells swapped, setup at slow 17.4 ps, at fast 160.0 ps, hold at fast 7.0 ps, at slow 23.0 ps
+
+The router went 25477, 3004, 1825, 132, 9 violations, then 3 and 2, and
+0 at its 14th iteration. The stage's final electrical report is empty.
+Worst load slew of the input ports' nets on its extraction (OpenSTA
+session, SS): none over 320 ps, one over 300 ps, ``pt_in_data[229]`` at
+307.0 ps (unbuffered: 261.7 ps on ``top_16``, under the threshold); the
+buffered ports' own nets read at most 250.5 ps (``pt_in_data[420]``).
+Sign-off extracts again, and on ``repair_r8`` read 9.8 ps more than this
+session, so ``pt_in_data[229]`` is near the limit.
+
+The top ECO after it, both top sign-off runs and the checks after them
+were still to run when this record was written; they are not in it.
 
 Not run
 -------
