@@ -138,21 +138,20 @@ since their drops add. We give the lane 1.0% and the top 1.5%.
 ====================================  =======  =============  ================
 figure                                share    VDD, VSS       run
 ====================================  =======  =============  ================
-lane, sign-off                        1.0%     0.67%, 0.63%   ``lane_11``
-top, sign-off (lane load on one row)  1.5%     4.19%, 6.00%   ``top_11``
-top, lane load in place, old grid     1.5%     3.51%, 3.50%   ``top_11``
-top, lane load in place, new grid     1.5%     0.98%, 1.09%   ``top_11``, grid
-                                                              rebuilt
+lane, sign-off                        1.0%     0.67%, 0.63%   ``lane_13``
+top, sign-off (lane load on one row)  1.5%     3.00%, 4.49%   ``repair_r17``
+ECO'd top, sign-off (same)            1.5%     3.02%, 4.52%   ``eco_top_05``
+top, lane load in place               1.5%     0.97%, 0.99%   ``repair_r17``
+ECO'd top, lane load in place         1.5%     0.97%, 0.99%   ``eco_top_05``
 ====================================  =======  =============  ================
 
 The top's sign-off analysis ties each lane's supply to one row across the
 lane's middle, which is a fault of its load model (Speyeria-PRJ
 implementation notes, section Static IR drop). The own check
 ``make ir-spread`` places each lane's power where the lane's own power table
-puts it. The new grid's figures were solved on the routed ``top_11`` with the
-grid rebuilt in the session, so they are estimates until a routed top with
-that grid is signed off. With the lane's own drop they add to 1.65% on VDD
-and 1.72% on VSS.
+puts it. Both top runs are from ``make signoff`` at c52ae5e; the memories
+have a typical view only, so the figures are estimates. With the lane's own
+drop they add to 1.64% on VDD and 1.62% on VSS.
 
 Clocks
 ------
@@ -246,31 +245,34 @@ functional mode the budget is 0 to 472 ps, which gives each side half the
 cycle less the uncertainty, and in shift mode 0 to 5,000 ps.
 
 The slacks were measured in the flat timing of the ECO'd design
-(``eco_top_02`` with ``eco_08``: both levels' netlists and SPEF, the ECO's
-top SDC), read through each lane's pins, setup at SS and hold at FF in
-functional mode. The worst lane is named.
+(``eco_top_05`` with ``eco_09``, in ``make signoff`` at c52ae5e: both
+levels' netlists and SPEF, the ECO's top SDC), read through each lane's
+pins, setup at SS and hold at FF in functional mode. The worst lane is
+named.
 
 ========================================  ===  ======================  =====================
 pins                                      dir  setup, SS (ps)          hold, FF (ps)
 ========================================  ===  ======================  =====================
-``tok_valid``, ``tok_data[143:0]``        in   256.5 (``u_lane2``)     53.9 (``u_lane2``)
-``tok_ready``                             out  152.6 (``u_lane2``)     64.1 (``u_lane3``)
-``drn_ready``                             in   234.6 (``u_lane2``)     67.8 (``u_lane1``)
-``drn_valid``, ``drn_data[63:0]``,        out  228.3 (``u_lane1``)     65.7 (``u_lane0``)
+``tok_valid``, ``tok_data[143:0]``        in   269.9 (``u_lane2``)     46.0 (``u_lane2``)
+``tok_ready``                             out  167.7 (``u_lane2``)     71.4 (``u_lane3``)
+``drn_ready``                             in   231.9 (``u_lane0``)     69.1 (``u_lane1``)
+``drn_valid``, ``drn_data[63:0]``,        out  227.1 (``u_lane1``)     65.8 (``u_lane0``)
 ``drn_spare``
-``rst_n``                                 in   518.5 (``u_lane3``)     52.1 (``u_lane1``)
+``rst_n``                                 in   528.1 (``u_lane3``)     41.5 (``u_lane2``)
 ``scan_in[3:0]``                          in   false path in func      89.8 (``u_lane0``)
-``scan_out[3:0]``                         out  false path in func      116.3 (``u_lane0``)
+``scan_out[3:0]``                         out  false path in func      118.4 (``u_lane0``)
 ========================================  ===  ======================  =====================
 
 * ``drn_spare`` carries the overflow flag in the ECO'd design and is timed
   with the drain data; the collector's path for it is met.
-* The top's side of ``tok_ready`` uses more than its budget: measured
-  against the lane's 472 ps output budget it keeps -12.5 ps at SS (setup)
-  and -2.5 ps at FF (hold), so the top logic behind the pin takes about
-  12 ps more than the lane's budget leaves it. The flat paths meet with
-  the lane's own margin (152.6 and 64.1 ps), but a lane placed with less
-  margin at that pin would not; every other group keeps its budget.
+* Measured against the lane's budgets, the ECO'd top's side of every
+  group keeps its budget: ``tok_ready`` is the closest, +3.8 ps at SS
+  (setup) and +4.8 ps at FF (hold). The closed top without the ECO
+  (``repair_r17``, same run) keeps -4.6 ps of hold at FF behind
+  ``tok_ready`` and -4.8 ps behind the drain outputs: its flat paths meet
+  with the lane's own margin, but a lane with no hold margin at those pins
+  would not. On the earlier ECO'd top (``eco_top_02``) ``tok_ready`` kept
+  -12.5 ps at SS and -2.5 ps at FF.
 * ``scan_en`` is held by case analysis in both modes, so no path through it
   is timed. The lanes' ``scan_in`` and ``scan_out`` are setup false paths in
   functional mode (about 300 um from the south edge to the lanes and back,
@@ -281,15 +283,15 @@ The whole flat run of the ECO'd design, by mode and corner:
 =====  ======  ==========  =========  ======
 mode   corner  setup (ps)  hold (ps)  result
 =====  ======  ==========  =========  ======
-func   SS      11.1        21.5       PASS
-shift  SS      720.9       21.5       PASS
-func   FF      163.7       5.1        PASS
-shift  FF      831.7       5.1        PASS
+func   SS      13.8        21.9       PASS
+shift  SS      714.5       21.9       PASS
+func   FF      160.2       5.4        PASS
+shift  FF      832.7       5.4        PASS
 =====  ======  ==========  =========  ======
 
-Every session passes. The worst setup path is a voxel stream input into
-its load register; paths inside the lanes keep 30.6 ps of setup at SS and
-5.1 ps of hold at FF.
+Every session passes. The worst setup path is a pass-through input
+(``pt_in_data[255]``) into station 1; paths inside the lanes keep 30.6 ps
+of setup at SS and 5.4 ps of hold at FF.
 
 Scan
 ----
@@ -333,15 +335,17 @@ cycles over 76.6 us), at the typical corner with ``clk`` at 943 ps.
 =========================  ===========  ===========================
 figure                     power (mW)   run
 =========================  ===========  ===========================
-lane                       39.06        ``lane_11``
+lane                       39.00        ``lane_13``
 of which lane memories     28.2         ``lane_11``
-projector, with four       225.2        ``top_11``, lanes at 39.07
-lanes                                   mW (``lane_09``)
-eight projectors           1,801        8 x ``top_11``
+ECO'd lane                 39.25        ``eco_09``
+projector, with four       226.32       ``repair_r17``
+lanes
+ECO'd projector            227.35       ``eco_top_05``
+eight ECO'd projectors     1,819        8 x ``eco_top_05``
 =========================  ===========  ===========================
 
-At 0.7 V a projector draws 322 mA and eight draw 2.57 A, which the chip grid
-delivers through 495 feed points a net for each projector. The workload's
+At 0.7 V an ECO'd projector draws 325 mA and eight draw 2.60 A, which the
+chip grid delivers through 495 feed points a net for each projector. The workload's
 activity comes from a run without cell delays, so glitch power is left out.
 
 Saturating-sum ECO at the ports
@@ -411,12 +415,14 @@ or comes from the run named.
 
 * The lane and the ECO'd lane pass sign-off (``lane_12``, ``eco_08``; the
   ECO'd lane also under the release bars).
-* The closed top (``repair_r11``, the route repair of ``top_15``) and the
-  ECO'd top (``eco_top_02``, the ECO on ``repair_r11`` with a final
-  threshold-voltage swap of six cells) are SIGNOFF OPEN on the IR row
-  alone: setup +8.7 and +11.5 ps at SS, hold +3.5 and +11.1 ps at FF, no
-  slew pin, port skew 41.6 and 41.2 ps; DRC, routing, LVS and (for the
-  ECO) the frozen checks pass. Neither top is signed off.
+* ``make signoff`` at c52ae5e builds the closed top (``repair_r17``, the
+  route repair of ``top_16``) and the ECO'd top (``eco_top_05``, the ECO
+  on ``repair_r17`` with a final threshold-voltage swap of six cells);
+  both are SIGNOFF OPEN on the IR row alone: setup +16.5 and +12.1 ps at
+  SS, hold +7.0 and +11.2 ps at FF, no slew pin (worst 307.0 and
+  271.5 ps), port skew 42.9 and 42.2 ps; DRC, routing, LVS and (for the
+  ECO) the frozen checks pass. Neither top is signed off. The hand-off
+  files come from this run.
 * Top IR drop: sign-off's analysis reads 3.00% and 4.49% (ECO'd top 3.02%
   and 4.52%) with each lane's power on one row, a fault of the analysis
   listed in ``signoff/pending``; the own check with the lane load in place
@@ -426,15 +432,14 @@ or comes from the run named.
   kept for the ECO (``lane_12``); the ECO'd lane keeps +30.6 ps into the
   accumulators after routing (``eco_08``).
 * The pass-through link between two projectors has not been timed at chip
-  level; ``pt_in`` into station 1 keeps about 10 ps at SS in both tops.
-* A clean build of the top from the committed flow (``top_16``, the
-  current clock plan from the tree on) does not yet reproduce these tops
-  in sign-off: ``repair_r13`` closes setup and hold (+17.7 ps at SS,
-  +11.5 ps at FF) but misses one slew pin on a pass-through input, and its
-  ECO (``eco_top_04``) the port skew by 0.4 ps. The route repair's fixes
-  since have not yet given a signed-off top through ``make signoff``
-  (``repair_r14`` to ``repair_r17``, release run record). The hand-off
-  files come from ``eco_top_02``.
+  level; ``pt_in`` into station 1 is the worst flat path at SS, 16.0 ps
+  (``repair_r17``) and 13.8 ps (``eco_top_05``).
+* ``make signoff`` has not run in one piece at one commit: the run above
+  started at b3db4e6 and was resumed at 7842ce0 and c52ae5e, with the
+  lane and the top through GDS kept by their stage keys.
+* The closed top's side of ``tok_ready`` and of the drain outputs keeps
+  -4.6 and -4.8 ps of hold at FF against the lane's budget (section Port
+  budgets); the ECO'd top keeps every budget.
 * Only the scan shift is simulated. No capture pattern and no chain order
   file for a tester is produced.
 * The memories have typical views only, so paths through them, power and IR

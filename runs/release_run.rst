@@ -512,15 +512,78 @@ buffered ports' own nets read at most 250.5 ps (``pt_in_data[420]``).
 Sign-off extracts again, and on ``repair_r8`` read 9.8 ps more than this
 session, so ``pt_in_data[229]`` is near the limit.
 
-The top ECO after it, both top sign-off runs and the checks after them
-were still to run when this record was written; they are not in it.
+The session stopped in the top ECO's router (``eco_top_05``, started
+19:50). ``make signoff`` was started again in the same clone at 20:24,
+still at c52ae5e; the stamps kept every finished step and the ECO began
+again from ``repair_r17``'s database.
+
+Top ECO (``eco_top_05``, 12 threads, 20:24 to 21:21)::
+
+    REPAIR: clock plan: after 50 buffers and 1 faster leaves, mean 563.4 ps, earliest -39.8 ps, latest 41.6 ps (estimate before routing)
+    REPAIR: input ports: 2 buffers, limit 270.0 ps
+    REPAIR: repair: 100 cells added, 1 resized, 93 rewired, 0 removed
+    REPAIR: repaired: setup at slow 17.4 ps, at fast 160.0 ps, hold at fast 12.0 ps, at slow 24.6 ps
+    REPAIR: routing: 93530 nets routed, 356 of them on new guides, 0 router violations
+    REPAIR: final: setup at slow 2.9 ps, at fast 161.3 ps, hold at fast 11.2 ps, at slow 25.5 ps
+    VT SWAP: after: 6 cells swapped, setup at slow 12.6 ps, at fast 160.6 ps, hold at fast 11.2 ps, at slow 25.5 ps
+
+The late port-register step (52b11e6) made one leaf of
+``u_vox_load.head_clk`` SLVT (``u_vox_load.wr_data[226]`` 42.9 ps after
+the mean). The ECO's own input-port step buffered the two ports that
+``repair_r17`` left near the limit, ``pt_in_data[229]`` (307.0 ps) and
+``pt_in_data[199]`` (283.3 ps). The router went 25457, 2988, 1781, 79,
+17, then 16 to 3, and 0 at its 14th iteration.
+
+Both top sign-off runs followed side by side (``-j 6`` each, 21:22 to
+22:08)::
+
+    SIGNOFF OPEN sfp_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN sfp_top_eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+Every check but the IR tool row passes on both. ``make signoff`` then ran
+the top's own checks, flat timing, the IR checks with the lane load in
+place and the hand-off (22:29, ``HANDOFF DONE 22 files``); it ended with
+exit 2 on the two sum-register margin steps, the listed misses.
+
+==================================  ===============  =================
+figure (sign-off run)               ``repair_r17``   ``eco_top_05``
+==================================  ===============  =================
+verdict                             OPEN, 29 passed  OPEN, 30 passed
+setup func SS / FF                  +16.5 / +159.8   +12.1 / +159.1 ps
+hold func FF / SS                   +7.0 / +23.0     +11.2 / +25.5 ps
+setup shift SS                      +715.7 ps        +714.5 ps
+worst slew at SS (limit 320 ps)     307.0 ps         271.5 ps
+port skew at SS (limit 47.15 ps)    42.9 ps          42.2 ps
+clock slew at TT (limit 60 ps)      52.2 ps          54.4 ps
+DRC markers, router violations      0, 0             0, 0
+LVS                                 clean            clean
+frozen against ``repair_r17``       (not a check)    pass
+placed cells                        93,163           93,263
+cell area                           12,532 um2       12,542 um2
+utilization                         73.8%            73.8%
+SLVT share (targets check)          16.3%            16.3%
+power, workload at TT               226.32 mW        227.35 mW
+IR tool row, VDD / VSS              3.00% / 4.49%    3.02% / 4.52%
+IR with lane load in place          0.97% / 0.99%    0.97% / 0.99%
+scan shift                          PASS, 24 chains  PASS, 24 chains
+flat timing, func SS setup          +16.0 ps         +13.8 ps
+flat timing, hold FF                +4.8 ps          +5.4 ps
+==================================  ===============  =================
+
+The worst slew of ``repair_r17`` is ``wire19018/A``, the one load of
+``pt_in_data[229]`` (a wire buffer): 307.0 ps on sign-off's extraction, the same figure
+as the flow's session read (on ``repair_r8`` sign-off had read 9.8 ps
+more). The lane and the ECO'd lane sign-off runs at c52ae5e (in the
+resumption started at 18:48) gave SIGNOFF PASS with ``lane_13``'s and
+``eco_09``'s figures.
 
 Not run
 -------
 
-The hand-off; a complete ``make signoff`` at any commit from 232c673 on.
-The README's top figures stay those of ``repair_r11`` and
-``eco_top_02``, which pass every sign-off check but the IR tool row;
-``repair_r13`` and ``eco_top_04`` each miss one check, ``repair_r14``
-(scratch clone) failed sign-off, and ``repair_r15`` and ``repair_r16``
-were not signed off.
+* ``make signoff`` in one piece at one commit: this clone started at
+  b3db4e6 and was resumed at 7842ce0 and twice at c52ae5e; every step
+  whose inputs changed ran again at c52ae5e, and the lane and the top
+  through GDS were kept by their stage keys.
+* ``signoff run --record`` on ``repair_r17`` and ``eco_top_05``:
+  ``runs/signoff.csv`` still holds ``repair_r11``'s and ``eco_top_02``'s
+  figures, and both runs' record checks pass against them.
