@@ -571,11 +571,20 @@ flat timing, hold FF                +4.8 ps          +5.4 ps
 ==================================  ===============  =================
 
 The worst slew of ``repair_r17`` is ``wire19018/A``, the one load of
-``pt_in_data[229]`` (a wire buffer): 307.0 ps on sign-off's extraction, the same figure
-as the flow's session read (on ``repair_r8`` sign-off had read 9.8 ps
-more). The lane and the ECO'd lane sign-off runs at c52ae5e (in the
+``pt_in_data[229]`` (a wire buffer): 307.0 ps on sign-off's extraction,
+the same figure as the flow's session read (on ``repair_r8`` sign-off had
+read 9.8 ps more). The lane and the ECO'd lane sign-off runs at c52ae5e (in the
 resumption started at 18:48) gave SIGNOFF PASS with ``lane_13``'s and
 ``eco_09``'s figures.
+
+``signoff run --release`` on ``eco_top_05`` was run by hand after
+``make signoff``, in the same clone with its own output folder (``-j 4``,
+22:33 to 23:38)::
+
+    SIGNOFF FAIL sfp_top_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The IR row fails under the release bars with the same figures; every other
+check passes.
 
 Not run
 -------
