@@ -359,4 +359,7 @@ extraction. In order:
 * ``vt_swap.tcl`` then moves the cells of paths under 5 ps at SS one
   threshold step faster, with a hold guard.
 
-The top ECO runs the same stage on its ECO'd database.
+The top ECO runs the same stage on its ECO'd database. In ``make signoff``
+at c52ae5e both route to 0 violations and pass every sign-off check but
+the IR tool row (``repair_r17``: setup +16.5 ps at SS, hold +7.0 ps at FF;
+``eco_top_05``: +12.1 ps, +11.2 ps; release run record).
