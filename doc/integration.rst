@@ -436,7 +436,9 @@ or comes from the run named.
   (``repair_r17``) and 13.8 ps (``eco_top_05``).
 * ``make signoff`` has not run in one piece at one commit: the run above
   started at b3db4e6 and was resumed at 7842ce0 and c52ae5e, with the
-  lane and the top through GDS kept by their stage keys.
+  lane and the top through GDS kept by their stage keys. A fresh clone
+  rebuilds the lanes and the top through GDS to the same bytes (release
+  run record); its later steps have not run.
 * The closed top's side of ``tok_ready`` and of the drain outputs keeps
   -4.6 and -4.8 ps of hold at FF against the lane's budget (section Port
   budgets); the ECO'd top keeps every budget.

@@ -586,6 +586,38 @@ resumption started at 18:48) gave SIGNOFF PASS with ``lane_13``'s and
 The IR row fails under the release bars with the same figures; every other
 check passes.
 
+A clean clone of 4b7474b
+------------------------
+
+4b7474b differs from c52ae5e in records only. ``make signoff`` started in
+a fresh clone of it with an empty ``build/`` at 22:32 (same thread
+counts), beside the runs above:
+
+==========================================  ======  ======  ========
+step                                        start   end     minutes
+==========================================  ======  ======  ========
+lane to GDS and views                       22:32   23:04   32
+top to GDS                                  23:04   01:17   133
+lane ECO and views                          23:04   23:28   24
+lane and ECO'd lane sign-off runs           23:28   23:51   23
+lane checks, ECO'd lane checks              23:51   23:53   2
+top route repair                            01:17   \-      running
+==========================================  ======  ======  ========
+
+* Both lane sign-off runs: SIGNOFF PASS (29 and 30 passed) with the
+  figures of the runs above.
+* The lane's and the ECO'd lane's final databases, netlists, LEF and
+  Liberty views are the same bytes as the release clone's; the GDS
+  differ as before (date fields).
+* The top's synthesized, placed, clock-tree, routed and final databases,
+  its final DEF and netlist are the same bytes as ``top_16``'s; the
+  global route log differs only in run times, and the route repair's
+  estimate reads as ``repair_r17``'s (+16.0 ps setup at SS, +12.0 ps hold
+  at FF).
+
+The route repair, the top ECO, both top sign-off runs, the top's checks
+and the hand-off of this clone had not run when this record was written.
+
 Not run
 -------
 
