@@ -434,11 +434,12 @@ or comes from the run named.
 * The pass-through link between two projectors has not been timed at chip
   level; ``pt_in`` into station 1 is the worst flat path at SS, 16.0 ps
   (``repair_r17``) and 13.8 ps (``eco_top_05``).
-* ``make signoff`` has not run in one piece at one commit: the run above
-  started at b3db4e6 and was resumed at 7842ce0 and c52ae5e, with the
-  lane and the top through GDS kept by their stage keys. A fresh clone
-  rebuilds the lanes and the top through GDS to the same bytes (release
-  run record); its later steps have not run.
+* ``make signoff`` from a fresh clone of 4b7474b, from an empty
+  ``build/``, ran every step once to its end at that commit and gave the
+  same bytes (date fields aside) and figures as the run above
+  (``repair_r18``, ``eco_top_06``; release run record). It was resumed
+  at the same commit after a session stop and after an out-of-memory
+  kill of the top's sign-off run, so it did not run uninterrupted.
 * The closed top's side of ``tok_ready`` and of the drain outputs keeps
   -4.6 and -4.8 ps of hold at FF against the lane's budget (section Port
   budgets); the ECO'd top keeps every budget.

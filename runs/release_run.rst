@@ -590,41 +590,105 @@ A clean clone of 4b7474b
 ------------------------
 
 4b7474b differs from c52ae5e in records only. ``make signoff`` started in
-a fresh clone of it with an empty ``build/`` at 22:32 (same thread
-counts), beside the runs above:
+a fresh clone of it with an empty ``build/`` at 22:32 on 2026-12-25 (same
+thread counts). The session stopped it at 01:30 in the route repair; it
+was started again in the same clone at 01:45 on 2026-12-26, and the route
+repair began again from its start. At 03:52 the kernel's out-of-memory
+killer ended the top's sign-off run (13.7 GB), ten minutes in: a third
+top sign-off run, the ``--record`` run below, stood beside the two of
+``make signoff``. Everything else went on; ``make signoff`` was started
+again at 04:42 and ran the top's sign-off and the steps behind it alone.
+Every step thus ran once to its end in one clone at one commit:
 
-==========================================  ======  ======  ========
-step                                        start   end     minutes
-==========================================  ======  ======  ========
-lane to GDS and views                       22:32   23:04   32
-top to GDS                                  23:04   01:17   133
-lane ECO and views                          23:04   23:28   24
-lane and ECO'd lane sign-off runs           23:28   23:51   23
-lane checks, ECO'd lane checks              23:51   23:53   2
-top route repair                            01:17   \-      running
-==========================================  ======  ======  ========
+==============================================  ======  ======  ========
+step                                            start   end     minutes
+==============================================  ======  ======  ========
+lane to GDS and views                           22:32   23:04   32
+top to GDS (``top_17``)                         23:04   01:17   133
+lane ECO and views                              23:04   23:28   24
+lane and ECO'd lane sign-off runs               23:28   23:51   23
+lane checks, ECO'd lane checks                  23:51   23:53   2
+top route repair, swaps, GDS (``repair_r18``)   01:45   02:43   58
+top ECO, swaps, GDS (``eco_top_06``)            02:43   03:42   59
+ECO'd top sign-off run                          03:42   04:30   48
+top checks, ECO'd top checks                    03:52   04:13   21
+ECO'd flat timing and IR, hand-off              04:30   04:39   9
+top sign-off run, alone                         04:42   05:26   44
+top flat timing and IR                          05:26   05:36   10
+==============================================  ======  ======  ========
 
-* Both lane sign-off runs: SIGNOFF PASS (29 and 30 passed) with the
-  figures of the runs above.
-* The lane's and the ECO'd lane's final databases, netlists, LEF and
-  Liberty views are the same bytes as the release clone's; the GDS
-  differ as before (date fields).
-* The top's synthesized, placed, clock-tree, routed and final databases,
-  its final DEF and netlist are the same bytes as ``top_16``'s; the
-  global route log differs only in run times, and the route repair's
-  estimate reads as ``repair_r17``'s (+16.0 ps setup at SS, +12.0 ps hold
-  at FF).
+Every product is the same bytes as the release clone's, date fields
+aside (SHA-256 of each file; GDS headers, SPEF ``*DATE`` lines and
+report dates differ):
 
-The route repair, the top ECO, both top sign-off runs, the top's checks
-and the hand-off of this clone had not run when this record was written.
+==========================================  =======================
+this clone                                  release clone
+==========================================  =======================
+lane, lane views (``lane_14``)              ``lane_13``
+ECO'd lane, its views (``eco_10``)          ``eco_09``
+top through GDS (``top_17``)                ``top_16``
+route repair (``repair_r18``): final        ``repair_r17``
+database, DEF, netlist, SDC
+top ECO (``eco_top_06``): final database,   ``eco_top_05``
+DEF, netlist, SDC
+hand-off: 22 files; all but GDS, SPEF and   the hand-off at c52ae5e
+the sign-off reports equal
+==========================================  =======================
+
+The flow's own lines read as before::
+
+    REPAIR: repaired: setup at slow 16.0 ps, at fast 152.9 ps, hold at fast 12.0 ps, at slow 23.1 ps
+    REPAIR: routing: 92977 nets routed, 2201 of them on new guides, 0 router violations
+    REPAIR: final: setup at slow -0.4 ps, at fast 160.0 ps, hold at fast 7.0 ps, at slow 23.0 ps
+    VT SWAP: after: 4 cells swapped, setup at slow 17.4 ps, at fast 160.0 ps, hold at fast 7.0 ps, at slow 23.0 ps
+    REPAIR: routing: 93530 nets routed, 356 of them on new guides, 0 router violations
+    REPAIR: final: setup at slow 2.9 ps, at fast 161.3 ps, hold at fast 11.2 ps, at slow 25.5 ps
+    VT SWAP: after: 6 cells swapped, setup at slow 12.6 ps, at fast 160.6 ps, hold at fast 11.2 ps, at slow 25.5 ps
+
+The four sign-off runs of the clone::
+
+    SIGNOFF PASS sfp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sfp_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN sfp_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN sfp_top_eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+Their figures equal those of the table in the previous section, digit
+for digit as the report files give them (setup, hold, slew, port skew,
+clock slew, power, area, utilization, cell counts, IR). The own checks:
+four-state reset PASS; targets met on all four; scan shift PASS (lane 4
+chains, both tops 24); flat timing PASS in all four sessions on both
+designs with the same summary (ECO'd: func SS +13.8 ps, hold FF
++5.4 ps; closed: func SS +16.0 ps, hold FF +4.8 ps); IR with the lane load in place 0.97% VDD,
+0.99% VSS on both, PASS; hand-off built (``HANDOFF DONE 22 files``).
+``make signoff`` ended with exit 2 on the two sum-register margin steps,
+the listed misses, as before.
+
+Figures recorded
+----------------
+
+``signoff run --record`` on each configuration, in a second clone of
+4b7474b whose ``build/`` points at this clone's products (its own output
+folders, ``-j 3``, beside the run above), renewed ``runs/signoff.csv``
+with these products' figures:
+
+====================  ========================================  ===========
+configuration         verdict                                   record
+====================  ========================================  ===========
+``sfp_lane``          SIGNOFF PASS, 28 passed                   13 figures
+``sfp_lane_eco``      SIGNOFF PASS, 29 passed                   13 figures
+``sfp_top``           SIGNOFF OPEN, 28 passed, open: ir         14 figures
+``sfp_top_eco``       SIGNOFF OPEN, 29 passed, open: ir         14 figures
+====================  ========================================  ===========
+
+A recording run counts its ``record`` check as not applicable, so each
+passes one check fewer than its run in ``make signoff``. The lane rows
+move from an earlier lane run's figures to ``lane_14``'s (setup 35.7 to
+23.3 ps, hold 4.0 to 5.5 ps); the ECO'd lane's are unchanged; the top
+rows move from ``repair_r11``'s and ``eco_top_02``'s to these.
 
 Not run
 -------
 
-* ``make signoff`` in one piece at one commit: this clone started at
-  b3db4e6 and was resumed at 7842ce0 and twice at c52ae5e; every step
-  whose inputs changed ran again at c52ae5e, and the lane and the top
-  through GDS were kept by their stage keys.
-* ``signoff run --record`` on ``repair_r17`` and ``eco_top_05``:
-  ``runs/signoff.csv`` still holds ``repair_r11``'s and ``eco_top_02``'s
-  figures, and both runs' record checks pass against them.
+* ``make signoff`` in one uninterrupted piece: the clone above was
+  resumed twice at the same commit, once after the session stop and once
+  after the out-of-memory kill; the stamps kept only finished steps.

@@ -70,4 +70,6 @@ repair_r17,sfp_top,route repair and sign-off (make signoff in the release clone)
 eco_top_05,sfp_top,ECO and sign-off (make signoff in the release clone),370.224x264.33,12.1,0.0,11.2,0,0,12542,74335,16.3,,"make signoff at c52ae5e: top ECO on repair_r17 with the ECO'd lane's views (eco_09's bytes), 12 threads, 20:24 to 21:21: clock plan 50 buffers and one leaf to SLVT (u_vox_load.head_clk, latest port register 42.9 to 41.6 ps, estimate); 2 input-port buffers (pt_in_data[199], pt_in_data[229]); 100 cells added, 1 resized, 93 rewired; repaired estimate +17.4 / +12.0 ps; 93530 nets routed (356 on new guides), router 0 violations at its 14th iteration; final +2.9 ps SS (0.5 ps read by vt_swap), vt_swap 6 cells on one endpoint +12.6 ps, hold +11.2 ps FF; signoff run signoff/sfp_top_eco.toml -j 6 (21:22 to 22:08): SIGNOFF OPEN (30 passed; open: ir tool row 3.02% VDD / 4.52% VSS); setup +12.1 ps SS, +159.1 ps FF; hold +11.2 ps FF, +25.5 ps SS; 0 slew pins, worst 271.5 ps; port skew 42.2 ps; frozen logic, pins, pin order, outline pass against repair_r17; DRC 0, LVS clean; 93263 placed; utilization 73.8%; SLVT 16.3%; power 227.35 mW; targets met; scan shift PASS; eco flat timing PASS all four (func SS +13.8, hold FF +5.4 ps); eco-ir-spread 0.97% / 0.99% PASS; make handoff 22 files; signoff run --release by hand (-j 4, own folder): SIGNOFF FAIL on ir alone, 30 passed"
 lane_14,sfp_lane,GDS and sign-off (make signoff in a fresh clone),81.756x163.62,23.3,0.0,5.5,0,0,6055.2,46550,29.1,,"make signoff in a fresh clone of 4b7474b with an empty build/, 8 threads, 22:32 to 23:04 (lane to GDS and views): final database, netlist, LEF and Liberty the same bytes as lane_13 (GDS differs in its header dates only); signoff run SIGNOFF PASS, 29 passed, with lane_13's figures"
 eco_10,sfp_lane,ECO and sign-off (make signoff in a fresh clone),81.756x163.62,30.6,0.0,9.7,0,0,6117.3,49410,29.7,,"same clone: ECO'd database, netlist, LEF and Liberty the same bytes as eco_09; signoff run SIGNOFF PASS, 30 passed, with eco_09's figures"
-top_17,sfp_top,GDS (make signoff in a fresh clone),370.224x264.33,,,,0,,,74335,,,"same clone, 8 threads, 23:04 to 01:17: synthesized, placed, clock-tree, routed and final databases, final DEF and netlist the same bytes as top_16 (global route log differs in run times only); route repair on it was running when this row was written"
+top_17,sfp_top,GDS (make signoff in a fresh clone),370.224x264.33,,,,0,,,74335,,,"same clone, 8 threads, 23:04 to 01:17: synthesized, placed, clock-tree, routed and final databases, final DEF and netlist the same bytes as top_16 (global route log differs in run times only; SPEF in its *DATE line only)"
+repair_r18,sfp_top,route repair and sign-off (make signoff in a fresh clone),370.224x264.33,16.5,0.0,7.0,0,0,12532,74335,16.3,,"make signoff in the fresh clone of 4b7474b, resumed at the same commit after the session stop (route repair begun again, 12 threads, 01:45 to 02:43): repaired estimate +16.0 / +12.0 ps, router 0 violations, final -0.4 ps SS, vt_swap 4 cells +17.4 ps, hold +7.0 ps FF; final database, DEF, netlist and SDC the same bytes as repair_r17 (SPEF differs in its *DATE line only); its signoff run -j 6 was ended at 03:52 by the out-of-memory killer (a third top sign-off run, the --record run, stood beside make signoff's two) and ran again alone 04:42 to 05:26: SIGNOFF OPEN (29 passed; open: ir tool row 3.00% VDD / 4.49% VSS) with repair_r17's figures (setup +16.5 SS / +159.8 FF, hold +7.0 FF / +23.0 SS, shift +715.7 ps, worst slew 307.0 ps, port skew 42.9 ps, DRC 0, LVS clean, 93163 placed, 73.8%, 226.32 mW); targets met; scan shift PASS; flat timing PASS all four (func SS +16.0, hold FF +4.8 ps), same summary; ir-spread 0.97% / 0.99% PASS; signoff run --record (second clone, -j 3): SIGNOFF OPEN, 28 passed, 14 figures to runs/signoff.csv"
+eco_top_06,sfp_top,ECO and sign-off (make signoff in a fresh clone),370.224x264.33,12.1,0.0,11.2,0,0,12542,74335,16.3,,"same clone at 4b7474b: top ECO on repair_r18 with eco_10's views, 12 threads, 02:43 to 03:42: router 0 violations, final +2.9 ps SS, vt_swap 6 cells +12.6 ps, hold +11.2 ps FF; final database, DEF, netlist and SDC the same bytes as eco_top_05; signoff run -j 6 (03:42 to 04:30): SIGNOFF OPEN (30 passed; open: ir tool row 3.02% / 4.52%) with eco_top_05's figures; eco flat timing PASS all four, same summary as eco_top_05; eco-ir-spread 0.97% / 0.99% PASS; make handoff 22 files, the same bytes as at c52ae5e but GDS (BGNLIB and BGNSTR dates), SPEF (*DATE) and the sign-off reports; make signoff exit 2 at 05:36 on the two sum-register margin steps alone"
