@@ -1,17 +1,17 @@
 name,figure,value
 sfp_lane,bench_lane_tokens_per_kcycle,2972
-sfp_lane,cell_area_um2,6101.53
+sfp_lane,cell_area_um2,6055.19
 sfp_lane,core_area_um2,13218.4
 sfp_lane,die_area_um2,13376.9
 sfp_lane,excepted_endpoints,0
 sfp_lane,exceptions,2
-sfp_lane,hold_slack_ns,0.003981
+sfp_lane,hold_slack_ns,0.005526
 sfp_lane,period_ns,0.943
-sfp_lane,power_mw,39.0695
-sfp_lane,setup_slack_ns,0.035717
+sfp_lane,power_mw,39.0002
+sfp_lane,setup_slack_ns,0.023276
 sfp_lane,synth_cells,46550
 sfp_lane,timed_endpoints,16332
-sfp_lane,wire_length_um,206993
+sfp_lane,wire_length_um,209085
 sfp_lane_eco,bench_lane_tokens_per_kcycle,2972
 sfp_lane_eco,cell_area_um2,6117.33
 sfp_lane_eco,core_area_um2,13218.4
@@ -26,30 +26,30 @@ sfp_lane_eco,synth_cells,46832
 sfp_lane_eco,timed_endpoints,16342
 sfp_lane_eco,wire_length_um,223895
 sfp_top,bench_lane_tokens_per_kcycle,2972
-sfp_top,cell_area_um2,12583.4
+sfp_top,cell_area_um2,12532.4
 sfp_top,core_area_um2,97461.5
 sfp_top,die_area_um2,97861.3
 sfp_top,excepted_endpoints,1336
 sfp_top,exceptions,18
-sfp_top,hold_slack_ns,0.003485
+sfp_top,hold_slack_ns,0.007004
 sfp_top,max_delays_ns,0.943
 sfp_top,period_ns,0.943
-sfp_top,power_mw,226.381
-sfp_top,setup_slack_ns,0.008694
+sfp_top,power_mw,226.324
+sfp_top,setup_slack_ns,0.016479
 sfp_top,synth_cells,74335
 sfp_top,timed_endpoints,55394
-sfp_top,wire_length_um,907169
+sfp_top,wire_length_um,905814
 sfp_top_eco,bench_lane_tokens_per_kcycle,2972
-sfp_top_eco,cell_area_um2,12591.5
+sfp_top_eco,cell_area_um2,12542.3
 sfp_top_eco,core_area_um2,97461.5
 sfp_top_eco,die_area_um2,97861.3
 sfp_top_eco,excepted_endpoints,1336
 sfp_top_eco,exceptions,16
-sfp_top_eco,hold_slack_ns,0.01106
+sfp_top_eco,hold_slack_ns,0.011207
 sfp_top_eco,max_delays_ns,0.943
 sfp_top_eco,period_ns,0.943
-sfp_top_eco,power_mw,227.407
-sfp_top_eco,setup_slack_ns,0.01146
+sfp_top_eco,power_mw,227.35
+sfp_top_eco,setup_slack_ns,0.012078
 sfp_top_eco,synth_cells,74335
 sfp_top_eco,timed_endpoints,55402
-sfp_top_eco,wire_length_um,907022
+sfp_top_eco,wire_length_um,905521
