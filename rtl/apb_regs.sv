@@ -177,10 +177,12 @@ module apb_regs
   end
 
   // A command is dropped when the core reset arrives while it is pending,
-  // or lands in the cycle of its own write.
+  // or lands in the cycle of its own write. A write completed on the edge
+  // where the reset arrives is pending only from that edge, and the
+  // handshake reset clears it on the next, so pending counts as well.
   logic cmd_drop;
 
-  assign cmd_drop = core_reset_pclk && ((cmd_live && !core_reset_seen) || cmd_write);
+  assign cmd_drop = core_reset_pclk && (((cmd_live || pending) && !core_reset_seen) || cmd_write);
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin

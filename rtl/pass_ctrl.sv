@@ -18,6 +18,7 @@ module pass_ctrl
   output logic            pass_buf,
   output logic            pass_free,
   output logic            pass_release,
+  output logic            pass_wait,
   output logic            start,
   input  logic            eot_sent,
   input  logic            tile_done,
@@ -36,13 +37,14 @@ module pass_ctrl
   } state_t;
 
   state_t     state;
-  // Passes copied whose tile has not left. At most three are outstanding
-  // (a tile leaving, one draining and one generating), because a lane
-  // takes no token of the next pass before its drain is done.
-  logic [1:0] tiles;
+  // Passes copied whose tile has not left. While the drains wait on
+  // back-pressure, end-of-tile tokens queue in both entries of each token
+  // slice, so more than three passes can be outstanding.
+  logic [2:0] tiles;
 
   assign cmd_take = state == IDLE && cmd_valid;
-  assign busy = tiles != 2'd0;
+  assign pass_wait = state == WAIT_FULL;
+  assign busy = tiles != 3'd0;
 
   // SHADOW GEOMETRY
   logic geom_clk;
@@ -107,7 +109,7 @@ module pass_ctrl
       pass_count <= '0;
       pass_done <= 1'b0;
     end else begin
-      tiles <= tiles + {1'b0, cmd_take} - {1'b0, tile_done};
+      tiles <= tiles + {2'b0, cmd_take} - {2'b0, tile_done};
       pass_done <= tile_done;
       if (tile_done) begin
         pass_count <= pass_count + 8'd1;

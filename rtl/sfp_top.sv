@@ -139,6 +139,7 @@ module sfp_top
   logic  pass_buf;
   logic  pass_free;
   logic  pass_release;
+  logic  pass_wait;
   logic  start;
   logic  eot_sent;
   logic  tile_done;
@@ -158,6 +159,7 @@ module sfp_top
     .pass_buf     (pass_buf),
     .pass_free    (pass_free),
     .pass_release (pass_release),
+    .pass_wait    (pass_wait),
     .start        (start),
     .eot_sent     (eot_sent),
     .tile_done    (tile_done),
@@ -192,6 +194,8 @@ module sfp_top
     .s_axis_vox_tready (s_axis_vox_tready),
     .lane_ready        (lane_tok_ready),
     .buf_state         (buf_state),
+    .pass_wait         (pass_wait),
+    .pass_buf          (pass_buf),
     .wr_en             (wr_en),
     .wr_buf            (wr_buf),
     .wr_addr           (wr_addr),

@@ -11,6 +11,8 @@ module vox_load (
 
   input  logic [3:0]      lane_ready,
   input  logic [1:0][1:0] buf_state,
+  input  logic            pass_wait,
+  input  logic            pass_buf,
 
   output logic            wr_en,
   output logic            wr_buf,
@@ -24,6 +26,7 @@ module vox_load (
 
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] FULL = 2'd2;
 
   // PIN SKID BUFFER
   logic         head_valid;
@@ -111,6 +114,7 @@ module vox_load (
   logic write;
   logic early_end;
   logic missing_end;
+  logic turn;
 
   assign owned = buf_state[next_buf] == EMPTY || buf_state[next_buf] == FILLING;
   assign take = discarding || owned;
@@ -118,6 +122,12 @@ module vox_load (
   assign write = pop && !discarding;
   assign early_end = write && head_last && !last_word;
   assign missing_end = write && !head_last && last_word;
+
+  // A pass waiting for the other buffer while it is empty and the next
+  // buffer in turn is full would wait for good, because only a later pass
+  // frees the full one. The loader fills the waiting pass's buffer next.
+  assign turn = pass_wait && pass_buf != next_buf
+                && buf_state[next_buf] == FULL && buf_state[pass_buf] == EMPTY;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,7 +146,7 @@ module vox_load (
       if (missing_end) begin
         discarding <= 1'b1;
       end
-      if (write && head_last && last_word) begin
+      if ((write && head_last && last_word) || turn) begin
         next_buf <= !next_buf;
       end
     end

@@ -408,6 +408,14 @@ module sfp_tb;
     settle();
   endtask
 
+  task automatic wait_tiles_for(input int cycles, output bit done);
+    longint limit;
+    limit = cycle + cycles;
+    while (expected_tiles.size() != 0 && cycle < limit) @(posedge clk);
+    done = expected_tiles.size() == 0;
+    if (done) settle();
+  endtask
+
   // APB MASTER
   longint apb_done_cycle = 0;
 
@@ -840,6 +848,63 @@ module sfp_tb;
     apb_expect(ADDR_STATUS, 32'h0000_00F7, 32'h0000_0000, "status after the framing run");
   endtask
 
+  // A pass copied for buffer B while B is empty and A, the loader's next
+  // buffer in turn, still holds a brick. The loader must fill B next, or the
+  // pass and the command behind it wait for good.
+  localparam int TURN_CYCLES = 40_000;
+
+  task automatic test_buf_turn();
+    logic [31:0] status;
+    bit done;
+
+    check(brick_of(2) != brick_of(0) && brick_of(2) != brick_of(1), "the case set has no third brick");
+
+    // brick of pass 0 into A, kept
+    vox_align();
+    load_brick(brick_of(0));
+    write_geometry(0);
+    write_cmd(0, 1'b0);
+    expected_tiles.push_back(0);
+    wait_tiles_for(TURN_CYCLES, done);
+    check(done, "tile of the first pass on A did not leave");
+
+    // brick of pass 1 into B, released
+    vox_align();
+    load_brick(brick_of(1));
+    write_geometry(1);
+    write_cmd(1, 1'b1);
+    expected_tiles.push_back(1);
+    wait_tiles_for(TURN_CYCLES, done);
+    check(done, "tile of the pass on B did not leave");
+    wait_idle();
+    read_status(status);
+    check(buffer_state(status, 0) == BUF_FULL && buffer_state(status, 1) == BUF_EMPTY,
+          $sformatf("status %h before the turn, expected A full and B empty", status));
+
+    // pass on B before its brick, the brick offered, then a releasing pass on A
+    note("pass waiting for B with A full");
+    write_geometry(2);
+    write_cmd(1, 1'b0);
+    expected_tiles.push_back(2);
+    wait_not_pending();
+    brick_queue.push_back(brick_of(2));
+    repeat (100) @(posedge clk);
+    write_geometry(0);
+    write_cmd(0, 1'b1);
+    expected_tiles.push_back(0);
+    wait_tiles_for(TURN_CYCLES, done);
+    if (!done) begin
+      read_status(status);
+      fail($sformatf("%0d tiles still expected %0d cycles after the command on A, %0d voxel beats taken, STATUS %h",
+                     expected_tiles.size(), TURN_CYCLES, vox_beats, status));
+      return;
+    end
+    note($sformatf("%0d voxel beats taken, both passes done", vox_beats));
+    wait_idle();
+    apb_expect(ADDR_STATUS, 32'h0000_FFF7, 32'h0000_0480, "status after the turn");
+    expect_events(8'hFF, 8'h01, "events after the turn");
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] status;
@@ -981,6 +1046,87 @@ module sfp_tb;
     wait_idle();
     // buffer A holds a failed frame, so its state is left out
     apb_expect(ADDR_STATUS, 32'h0000_FFC7, 32'h0000_0600, "status after the register run");
+  endtask
+
+  // Five passes that are only their end-of-tile tokens, behind a stopped tile
+  // stream. BUSY must stay 1 while any copied pass has a tile in the core.
+  // The last pass slot is free in the cases of this run. It takes a view
+  // whose footprints all lie left of column 0, so that every pass is only its
+  // end-of-tile token and its tile is all zero.
+  localparam int ZERO_PASS = MAX_PASSES - 1;
+
+  task automatic test_busy_depth();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] geometry [10] = '{32'hFFFF_D800, 32'd16, 32'd16, 32'h0001_0000, 32'd0, 32'd0, 32'd0, 32'd0,
+                                   32'd256, 32'd4096};
+    bit error;
+    bit done;
+    bit copied = 1'b0;
+    int accepted = 0;
+    int tries = 0;
+    int reads = 0;
+    int idle_reads = 0;
+    logic [31:0] idle_status;
+    longint hold_end;
+
+    for (int k = 0; k < PASS_WORDS; k++) pass_mem[ZERO_PASS * PASS_WORDS + k] = k < 10 ? geometry[k] : 32'd0;
+    for (int n = 0; n < 256; n++) tile_mem[ZERO_PASS * 256 + n] = '0;
+    vox_align();
+    load_brick(brick_of(ZERO_PASS));
+    ready_mode = READY_OFF;
+    write_geometry(ZERO_PASS);
+
+    // five commands on A, each written until accepted
+    while (accepted < 5 && tries < 500) begin
+      apb_access(1'b1, ADDR_CMD, 32'h0, rdata, error);
+      tries++;
+      if (!error) begin
+        accepted++;
+        expected_tiles.push_back(ZERO_PASS);
+      end
+      read_status(status);
+      copied |= status[ST_BUSY];
+      if (copied && !status[ST_BUSY]) begin
+        if (idle_reads == 0) idle_status = status;
+        idle_reads++;
+      end
+    end
+    check(accepted == 5, $sformatf("%0d of 5 commands accepted in %0d writes", accepted, tries));
+    note($sformatf("5 commands accepted in %0d writes, STATUS %h", tries, status));
+
+    // keep the stream stopped a while
+    hold_end = cycle + 2000;
+    while (cycle < hold_end) begin
+      read_status(status);
+      reads++;
+      if (!status[ST_BUSY]) begin
+        if (idle_reads == 0) idle_status = status;
+        idle_reads++;
+      end
+    end
+    note($sformatf("STATUS %h after %0d reads with the tile stream stopped", status, reads));
+    check(idle_reads == 0, $sformatf("BUSY 0 in %0d reads after the first copy with the stream stopped, first STATUS %h",
+                                     idle_reads, idle_status));
+
+    // BUSY may clear only once the fifth tile has left
+    ready_mode = READY_ON;
+    reads = 0;
+    idle_reads = 0;
+    while (tiles_done < 5 && expected_tiles.size() != 0) begin
+      read_status(status);
+      reads++;
+      if (!status[ST_BUSY] && tiles_done < 5) begin
+        if (idle_reads == 0) idle_status = status;
+        if (idle_reads == 0) note($sformatf("BUSY 0 with %0d of 5 tiles left, STATUS %h", tiles_done, status));
+        idle_reads++;
+      end
+    end
+    check(idle_reads == 0, $sformatf("BUSY 0 in %0d of %0d reads before the fifth tile left, first STATUS %h",
+                                     idle_reads, reads, idle_status));
+    wait_tiles_for(20_000, done);
+    check(done, $sformatf("%0d of 5 tiles left", tiles_done));
+    apb_expect(ADDR_STATUS, 32'h0000_FFF7, 32'h0000_0520, "status after the five passes");
   endtask
 
   // Core reset in mid-brick, mid-pass with a command pending, mid-drain and
@@ -1277,6 +1423,85 @@ module sfp_tb;
     wait_tiles();
   endtask
 
+  // The core reset falls 0 to 4 pclk cycles before a CMD write completes, in
+  // tenths of a cycle, each step with its own reset of minimum length. The
+  // write is refused, or its command is dropped with CMD_DROP, or it runs.
+  task automatic test_rst_cmd_edge();
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int steps = 0;
+    int refused = 0;
+    int dropped = 0;
+    int ran = 0;
+    string outcome;
+    string outcome_before = "";
+
+    write_geometry(0);
+    for (int tenths = 0; tenths <= 40; tenths += step) begin
+      real lead;
+      lead = tenths / 10.0;
+
+      // The write starts after the third pclk edge and completes on the fifth.
+      @(posedge pclk);
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          #(PCLK_SKEW_NS);
+          apb_access(1'b1, ADDR_CMD, 32'h0, rdata, error, 1'b1);
+        end
+        begin
+          #((5.0 - lead) * PCLK_NS);
+          core_reset();
+        end
+      join
+      settle();
+      read_status(status);
+      apb_read(ADDR_EVENTS, events);
+      steps++;
+      check(!status[ST_PENDING], $sformatf("rst_n %0.1f cycles before the write: PENDING after the reset", lead));
+
+      if (error) begin
+        outcome = "refused";
+        refused++;
+        check(!events[2] && !status[ST_BUSY], $sformatf("rst_n %0.1f cycles before the write: refused, but STATUS %h EVENTS %h",
+                                                        lead, status, events));
+      end else if (events[2]) begin
+        outcome = "dropped";
+        dropped++;
+        check(!status[ST_BUSY], $sformatf("rst_n %0.1f cycles before the write: dropped, but BUSY", lead));
+      end else if (!status[ST_BUSY]) begin
+        outcome = "lost";
+        fail($sformatf("rst_n %0.1f cycles before the write: no pslverr, no CMD_DROP and no pass, STATUS %h EVENTS %h",
+                       lead, status, events));
+      end else begin
+        outcome = "run";
+        vox_align();
+        load_brick(brick_of(0));
+        expected_tiles.push_back(0);
+        wait_tiles_for(10_000, done);
+        if (done) ran++;
+        else fail($sformatf("rst_n %0.1f cycles before the write: pass copied but no tile", lead));
+      end
+      if (outcome != outcome_before) note($sformatf("rst_n %0.1f pclk cycles before the write completes: %s", lead, outcome));
+      outcome_before = outcome;
+      clear_events();
+    end
+    note($sformatf("%0d steps checked: %0d refused, %0d dropped with CMD_DROP, %0d run", steps, refused, dropped, ran));
+
+    // a command after the sweep
+    core_reset();
+    vox_align();
+    load_brick(brick_of(1));
+    write_geometry(1);
+    write_cmd(0, 1'b1);
+    expected_tiles.push_back(1);
+    wait_tiles_for(10_000, done);
+    check(done, "no tile from the command after the sweep");
+  endtask
+
   task automatic test_rst_status();
     logic [31:0] status;
     for (int kind = 0; kind < 3; kind++) begin
@@ -1407,6 +1632,17 @@ module sfp_tb;
       "rst_cmd": test_rst_cmd();
       "rst_status": test_rst_status();
       default: fail({"unknown test ", test});
+    endcase
+
+    // SECOND TESTS
+    // Three runs go on to a second test after a core reset, which keeps the
+    // bench within the sign-off command's twelve runs.
+    if (test == "framing" || test == "rst_cmd" || test == "rst_status") core_reset();
+    case (test)
+      "framing": test_buf_turn();
+      "rst_cmd": test_rst_cmd_edge();
+      "rst_status": test_busy_depth();
+      default: ;
     endcase
 
     repeat (20) @(posedge clk);
