@@ -41,13 +41,12 @@ sums", and the frozen behaviour is described as before. In short:
 * The clamped sums and the flag follow the order in which each lane's token
   port accepts its tokens, and that order is free between engines.
 
-The reset rules give two bounds. An event goes from the join of a beat to
-``EVENTS`` in at most two status words: one word may still be waiting for its
-acknowledge (up to four ``pclk`` edges to be captured, then about 4 ns back to
-the core), and the next carries the event (four ``pclk`` edges again). That
-is about 86 ns, so a beat taken at least 10 ``pclk`` cycles before a reset
-has set its bit. Three beats after ``presetn`` rises are needed because the
-collector holds up to two joined beats ahead of the port.
+The reset rules give two bounds. A beat is joined before it is taken at the
+port, and its event reaches ``EVENTS`` within the status bound of the
+interface note (Speyeria-PRJ interface, APB registers), so a beat taken at
+least that long before a reset has set its bit. Three beats after
+``presetn`` rises are needed because the collector holds up to two joined
+beats ahead of the port.
 
 Netlist change
 --------------

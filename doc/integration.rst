@@ -190,10 +190,10 @@ These are the rising-edge clock tree paths of the ``lane_11`` views.
 Resets
 ------
 
-Both top resets are active low and asynchronous, and reach only the reset
-synchronizers of both clocks. Their paths are bounded to 943 ps without a
-hold check. The minimum lengths are those of the interface note
-(Speyeria-PRJ interface, section Resets):
+Both top resets are active low and asynchronous to both clocks, and reach
+only the reset synchronizers of both clocks, which assert and release them.
+Their paths are bounded to 943 ps without a hold check. The minimum lengths
+are those of the interface note (Speyeria-PRJ interface, section Resets):
 
 =============  ==================================  ==========================
 reset          minimum length                      both clocks

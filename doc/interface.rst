@@ -14,9 +14,11 @@ Every port is registered next to its pins.
 port                               dir   width   clock  use
 =================================  ====  ======  =====  ===============================
 ``clk``                            in    1              core clock
-``rst_n``                          in    1              core reset, active low, asynchronous
+``rst_n``                          in    1              core reset, active low,
+                                                        synchronized to each clock
 ``pclk``                           in    1              APB clock
-``presetn``                        in    1              APB reset, active low, asynchronous
+``presetn``                        in    1              APB reset, active low,
+                                                        synchronized to each clock
 ``s_axis_vox_tdata``               in    256     clk    16 voxels, one word per bank
 ``s_axis_vox_tvalid``              in    1       clk
 ``s_axis_vox_tlast``               in    1       clk    beat 255 of a brick
@@ -50,8 +52,14 @@ Voxel stream
 
 * A brick is 256 beats, the last with ``tlast``. Beat ``n`` is written to word
   ``n`` of the four banks of the buffer being filled.
-* Buffers are filled in turn, A first after a core reset. ``tready`` is low
-  while the next buffer in turn is not empty, and while the core is in reset.
+* Buffers are filled in turn, A first after a core reset. When a copied pass
+  waits for an empty buffer while the next buffer in turn is full, the loader
+  fills the waiting pass's buffer next.
+* Outside a core reset and the lanes' clear after it (section Resets),
+  ``tready`` is high while the next buffer in turn is empty or filling, and
+  low while it is full or in use. Up to two beats after a brick's last beat
+  may still be taken, and they wait in the loader until the next buffer in
+  turn is empty.
 * Framing: a ``tlast`` before beat 255, or a beat 255 without ``tlast``, is an
   error. The loader then discards beats up to and including the next beat
   with ``tlast`` (an early ``tlast`` beat is itself that beat), keeps
@@ -67,8 +75,8 @@ Tile stream
 * Back-pressure holds the tile in the lanes. Tokens of the next pass then wait
   too; nothing is lost.
 * While ``tvalid`` is low, ``tdata``, ``tlast`` and ``tuser`` hold their last
-  values. A core reset clears ``tvalid``, ``tlast`` and ``tuser`` within four
-  cycles of ``rst_n`` falling. ``tuser`` is 0 in every cycle.
+  values. A core reset clears ``tlast`` and ``tuser`` and may change
+  ``tdata``. ``tuser`` is 0 in every cycle.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -83,7 +91,7 @@ APB registers
 -------------
 
 ``apb_pready`` is high in every cycle except while the APB side is in reset.
-Reads have no side effect.
+Reads have no side effect. Bits that no field names read 0 and ignore writes.
 
 ======  ============  ======  ================================================
 offset  name          access  fields
@@ -110,19 +118,32 @@ offset  name          access  fields
 0x044   ``AMP``       RW      bits 15:0, u16 Q4.12
 ======  ============  ======  ================================================
 
-Buffer states: 0 empty, 1 filling, 2 full, 3 in use by a pass.
+Buffer states: 0 empty, 1 filling, 2 full, 3 in use by a pass. A buffer is
+filling from the first beat written to it until the last beat of its brick,
+and stays filling through a framing error. It is in use from its pass's start
+until the pass's end-of-tile token has been sent to the lanes, before its
+tile drains, and is then full again, or empty if the pass has ``RELEASE``.
 
-* ``BUSY`` is 1 from the core's copy of a pass command until that pass's last
-  tile beat has left. ``PASS_COUNT`` counts tiles that have left, modulo 256,
-  and ``PASS_DONE`` is set with each.
+* ``BUSY`` is 1 while the tile of any pass that the core has copied has not
+  left, however many passes are queued. ``PASS_COUNT`` counts tiles that have
+  left, modulo 256, and ``PASS_DONE`` is set with each.
 * ``PENDING`` is 1 from a ``CMD`` write until the core has copied the command
-  and the geometry. The core copies when it has no pass generating tokens.
+  and the geometry. The core copies when no pass is waiting for its buffer or
+  generating tokens.
 * ``CORE_RESET`` is 1 while the core reset, synchronized to ``pclk``, is
   active.
 * ``irq`` is high while any ``EVENTS`` bit with its ``IRQ_EN`` bit is set.
-* ``STATUS`` and the event bits reach ``pclk`` through a handshake. A read may
-  lag the core by up to about 6 ``pclk`` cycles, and shows the newest state
-  once it settles. No event is lost, however close two come.
+* ``STATUS`` and the event bits reach ``pclk`` through a handshake that
+  carries one status word at a time. Every ``STATUS`` field and ``EVENTS``
+  bit shows a change in the core, such as a tile's last beat leaving, to any
+  read that starts 10 ``pclk`` cycles or more after it. This status bound
+  covers two status words and the acknowledge between them, because a word
+  may still wait for its acknowledge when the change comes and only the next
+  word carries it. A read shows the newest state once it settles, and no
+  event is lost, however close two come.
+* After ``presetn``, ``BUSY``, the buffer states and ``PASS_COUNT`` read 0
+  until the core's first status word arrives, within the status bound after
+  ``presetn`` rises.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -131,7 +152,10 @@ Where requests meet
 case                                           outcome
 =============================================  ==================================
 ``CMD`` write while ``PENDING``                ``pslverr``, nothing changes
-``CMD`` write while ``CORE_RESET``             ``pslverr``, nothing changes
+``CMD`` write started while ``CORE_RESET``     ``pslverr``, nothing changes
+is 1
+``CMD`` write in progress or pending when      the command is dropped and
+``CORE_RESET`` rises                           ``CMD_DROP`` is set
 geometry write while ``PENDING``               ``pslverr``, the register keeps
                                                its value
 geometry write while a pass runs and no        accepted; the running pass uses
@@ -141,7 +165,10 @@ an unmapped offset
 ``EVENTS`` write of 1 in the cycle an event    the event stays set
 of that bit arrives
 pass command naming a buffer being filled,     the pass waits until the buffer
-or not yet filled                              is full
+or not yet filled                              is full. If the buffer is empty
+                                               and the next buffer in turn is
+                                               full, the loader fills the
+                                               pass's buffer next.
 pass command naming the buffer that the        allowed; a later brick for that
 loader will fill next, with ``RELEASE``        buffer waits for the release
 a row repeated on consecutive tokens,          every token's values are added;
@@ -163,10 +190,18 @@ reset               what it clears
                     drain collector, core shadow geometry and status sender,
                     and both ends of both handshakes. A pending command is
                     dropped and sets ``CMD_DROP``. APB registers are kept.
+                    An event raised less than the status bound (section APB
+                    registers) before ``rst_n`` falls, or later, may be
+                    lost.
 ``presetn`` alone   all APB registers to their reset values (geometry 0,
-                    ``IRQ_EN`` 0, ``EVENTS`` 0) and both ends of both
-                    handshakes. A running pass continues and a pending
-                    command is dropped (without ``CMD_DROP``).
+                    ``CMD`` 0, ``IRQ_EN`` 0, ``EVENTS`` 0) and both ends of
+                    both handshakes. A running pass continues. A command
+                    that the core copies by the second ``clk`` edge after
+                    ``presetn`` falls runs, and one not copied by then is
+                    dropped, without ``CMD_DROP``. A ``CMD`` write completed
+                    in the two ``clk`` cycles before ``presetn`` falls may
+                    therefore run or be dropped, and ``STATUS`` shows which
+                    once it settles.
 both                all of the above
 neither             the pass-through stations are never reset
 ==================  =========================================================
@@ -178,14 +213,22 @@ lengths cover the two-flop synchronizers into both domains, the registered
 reset copies, one edge of every gated clock, and the clearing of both
 handshake ends from the other domain.
 
+A reset takes hold a few edges after its pin falls. ``s_axis_vox_tready``,
+``m_axis_tile_tvalid``, ``tlast`` and ``tuser`` go low on the fourth ``clk``
+edge after ``rst_n`` falls, so no beat is transferred on either stream from
+the fifth edge on. ``apb_pready`` goes low on the third ``pclk`` edge after
+``presetn`` falls, so no APB transfer completes from the fourth. A voxel beat
+taken, or an APB write completed, on those first edges is discarded with the
+reset.
+
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``s_axis_vox_tready`` is low while the core is in reset and for at least
-  the lanes' clear time after it (up to 80 ``clk`` cycles after ``rst_n``
-  rises).
-* ``m_axis_tile_tvalid`` is low in reset.
-* ``apb_pready`` is low while the APB side is in reset. A ``CMD`` write
-  while the core is in reset gets ``pslverr``.
+* ``s_axis_vox_tready`` stays low for at least the lanes' clear time after a
+  core reset (up to 80 ``clk`` cycles after ``rst_n`` rises).
+* ``m_axis_tile_tvalid`` stays low in reset.
+* ``apb_pready`` stays low while the APB side is in reset. A ``CMD`` write
+  around a core reset either gets ``pslverr`` or is dropped with
+  ``CMD_DROP`` (section Where requests meet).
 * A lane's ``tok_ready`` is low in reset and for the 64 cycles of its clear.
 
 Lane ports
@@ -272,18 +315,18 @@ reset               effect on the flag and its status
 ``rst_n`` alone     Every lane's flag is cleared with its sums, and the tile
                     in the lanes is lost with its remaining beats. ``tuser``
                     is cleared with ``tvalid`` and ``tlast``. ``LANE_STATUS``
-                    bits already in ``EVENTS`` are kept. A bit is in
-                    ``EVENTS`` if a beat that sets it was taken on the tile
-                    stream at least 10 ``pclk`` cycles before ``rst_n``
-                    falls, and may be lost if it was taken later. A pass
-                    run again after the reset flags only its own clamps.
+                    bits are kept or lost as the other events (section
+                    Resets), and a bit counts as raised when a beat that
+                    sets it is taken on the tile stream. A pass run again
+                    after the reset flags only its own clamps.
 ``presetn`` alone   The lanes keep their flags and sums, and tiles leave
                     with ``tuser`` as above. ``EVENTS`` is cleared with
                     ``LANE_STATUS``. Bit ``k`` is set again if at least three
                     beats with ``tuser[k]`` set are taken on the tile stream
                     after ``presetn`` rises. It stays clear if every such
-                    beat was taken at least 10 ``pclk`` cycles before
-                    ``presetn`` fell, and may be either in between.
+                    beat was taken at least the status bound (section APB
+                    registers) before ``presetn`` fell, and may be either in
+                    between.
 both                Flags, sums and ``EVENTS`` are cleared.
 ==================  =========================================================
 

@@ -40,6 +40,16 @@ Operation
 Passes overlap: the next pass may issue tokens while the previous tile drains,
 and a brick may load while another is projected.
 
+With the tile stream ready, a pass's tile has left at most 2,500 ``clk``
+cycles after its buffer goes in use, plus one cycle for each of its tokens
+and 16 for each of its voxel columns that reach the tile. The bound is taken
+from the scheduler's cycle model over about 460 geometries, cases in which
+the engines work one after another (``fp_gen`` waiting on a full engine)
+among them; it is measured, not proven. A pass has at most 161,792
+tokens, so none takes more than 168,400 cycles. A pass whose columns issue no
+token still walks every column and takes about 2,400 cycles, or up to about
+4,500 when all its columns reach the tile in one lane.
+
 Number formats
 --------------
 
@@ -96,9 +106,9 @@ The four ``tau`` are sorted into ``tau0 <= tau1 <= tau2 <= tau3``. Then::
     rise_inv = 0 if wr = 0, else min(floor(2^18 / wr), 65535)
     fall_inv likewise from wf
 
-``floor(2^18 / w)`` is ``recip(w * 256) >> 6``. A ``tau`` pinned by the
-saturation sets the sticky status bit ``TAU_SAT``, for any column of the
-brick, inside the tile or not.
+``floor(2^18 / w)`` is ``recip(w * 256) >> 6``. A ``tau`` whose ``u`` lies
+outside -24576 to 32767 sets the sticky status bit ``TAU_SAT``, for any
+column of the brick, inside the tile or not.
 
 Column span. Columns are clipped to the tile in wide signed arithmetic; the
 ``tau`` values are not clipped further::
@@ -264,10 +274,11 @@ word address is ``{x[1:0], y[3:0], zw[1:0]}``. Stream beat ``n`` of a brick
 writes word ``n`` of all four banks of the buffer: ``tdata[64k+63 : 64k]`` goes
 to bank ``k``.
 
-Buffers are filled alternately, A first after reset. A buffer is empty,
-filling, full or in use. A pass on a buffer that is not yet full waits until
-it is full. A pass with the release bit set empties its buffer once its last
-word is read.
+Buffers are filled in turn, A first after reset, except when a waiting pass
+needs the other buffer (Speyeria-PRJ interface, Voxel stream). A buffer is
+empty, filling, full or in use. A pass on a buffer that is not yet full waits
+until it is full. A pass with the release bit set empties its buffer once its
+end-of-tile token has been sent to the lanes.
 
 Sustained workload
 ------------------
@@ -275,10 +286,14 @@ Sustained workload
 The bench's workload run projects two bricks, each over eight views spread
 over 180 degrees (0, 22.5 to 157.5 degrees, the second brick offset by 11.25
 degrees), with the second brick loaded during the first brick's passes and
-every tile drained. The geometry is that of the model's workload generator:
-source to centre 160 voxels, source to detector 320, one detector column and
-row per voxel at the centre's magnification of 2. It
-prints ``FIGURE lane_tokens_per_kcycle N``: tokens accepted by the four lanes
+every tile drained. The geometry is that of the model's workload generator.
+The source is 160 voxels from the brick's centre and 320 from the detector,
+and the brick's centre lies on the central ray, which meets column 16 and
+row 32. A voxel there covers two columns and two rows. At angle ``b`` a
+point ``(x, y)`` from the brick's centre has lateral position
+``x cos b + y sin b`` and depth ``160 + x sin b - y cos b``, and ``AMP`` is
+``4096 / max(|cos b|, |sin b|)``, rounded. The bench prints
+``FIGURE lane_tokens_per_kcycle N``: tokens accepted by the four lanes
 (a token taken by two lanes counts twice) per 1,000 cycles, from the first
 token accepted to the last tile-stream beat. The target is 2,500. The bench
 sees only the ports, so it takes the token count from the model and counts
@@ -338,8 +353,9 @@ name         use
 ===========  =================================================================
 ``clk``      core clock, 943 ps; 10 ns in scan shift
 ``pclk``     APB clock, 10 ns, asynchronous to ``clk``
-``rst_n``    core reset, asynchronous assertion, synchronized per domain
-``presetn``  APB reset, the same in the ``pclk`` domain
+``rst_n``    core reset, asserted and released through the synchronizers of
+             each domain
+``presetn``  APB reset, asserted and released the same way
 ===========  =================================================================
 
 Each reset is synchronized into both clock domains. Every flop of the two

@@ -118,7 +118,11 @@ run               time    what it checks
                           while the first waits (buffer A must stay full, B
                           empty, then a third pass releases A); three bricks
                           back to back, the third waiting for the release of
-                          the buffer it goes to
+                          the buffer it goes to; after a core reset, a pass
+                          waiting for the empty buffer B while A, next in
+                          turn, is full (brick 3 must go to B and both
+                          waiting passes give their exact tiles, ``STATUS``
+                          0x480 at the end)
 ``apb``           0.4 s   ``ID``, byte address bits, read-only and unmapped
                           offsets, every RW register; ``CMD`` and geometry
                           writes while ``PENDING``; a geometry write during a
@@ -144,17 +148,24 @@ run               time    what it checks
 ``rst_cmd``       1.6 s   APB, core and both resets starting in each core
                           cycle from 9 before to 48 after the ``CMD`` write's
                           completing edge; no pass may appear from a reset,
-                          a copied pass must give the exact tile, a dropped
-                          one must leave ``CMD_DROP`` clear; then eight
-                          minimum-length resets (both together, both
-                          staggered by 1 to 40 cycles, each alone) from a
-                          random state: a pass running or draining under
-                          random back-pressure, a brick partly loaded
+                          a copied pass must give the exact tile, one
+                          dropped by the APB reset must leave ``CMD_DROP``
+                          clear; then eight minimum-length resets (both
+                          together, both staggered by 1 to 40 cycles, each
+                          alone) from a random state: a pass running or
+                          draining under random back-pressure, a brick
+                          partly loaded; after a core reset, ``rst_n``
+                          falling 0 to 4 ``pclk`` cycles before a ``CMD``
+                          write completes, in tenths of a cycle: each write
+                          gets ``pslverr`` or sets ``CMD_DROP``
 ``rst_status``    0.6 s   APB, core and both resets starting in each of the
                           48 core cycles after a status change (a completed
                           brick for the APB reset, a frame error for the
                           others); the status after an APB reset alone must
-                          show the full buffer, and no pass may appear
+                          show the full buffer, and no pass may appear;
+                          after a core reset, five passes of end-of-tile
+                          tokens alone queued behind a stopped tile stream:
+                          ``BUSY`` must read 1 until the fifth tile has left
 ================  ======  ===================================================
 
 The plusargs for the design file are ``+test=`` with each run name above.
