@@ -17,8 +17,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # MODE
-# Scan shift: every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a clocked input here, with the port budget below, so the shift
+# paths through SI, the enable paths from scan_en and the functional paths
+# are all timed at the shift clock.
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

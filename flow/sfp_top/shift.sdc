@@ -18,8 +18,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Scan shift: every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a clocked input here, with the port budget below, so the shift
+# paths through SI, the enable paths from scan_en and the functional paths
+# are all timed at the shift clocks.
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -69,3 +70,13 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# SCAN ENABLE
+# scan_en is timed at clk, the clock of every chain but one. The SE pins of
+# the pclk chain are held at 1 instead: behind the 5 ns input budget at clk
+# they could not meet the 943 ps bound of the crossing into pclk. Before
+# scan insertion the domain has no SE pin.
+set pclk_scan_enables [get_pins -quiet -of_objects [all_registers -clock pclk] -filter "name == SE"]
+if {[llength $pclk_scan_enables] > 0} {
+  set_case_analysis 1 $pclk_scan_enables
+}
