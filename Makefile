@@ -481,6 +481,50 @@ eco-sum-paths: $(eco)/sfp_lane/eco.done flow/common/sum_paths.tcl
 	  'SUM_REGISTER_CELLS=*u_acc_rmw.*' SUM_SDC=$(CURDIR)/flow/sfp_lane/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/sum_paths.tcl RUN_LOG_NAME_STEM=sum_paths_eco
 
+# HAND-OFF VIEWS AND CONSTRAINTS
+# The ECO'd top's abstract and one Liberty view a corner, one session a corner
+# as for the lane, against the ECO'd lane's views and the ECO's constraints.
+# The top's configuration would time the typical corner with the lane's slow
+# view, so the typical list is given here.
+eco_top_views = $(eco)/sfp_top/sfp_top.lef $(eco)/sfp_top/sfp_top_slow.lib \
+  $(eco)/sfp_top/sfp_top_typical.lib $(eco)/sfp_top/sfp_top_fast.lib
+eco_top_views_orfs = $(eco_top_orfs) NUM_CORES=$(NUM_CORES) \
+  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(eco_lane)/sfp_lane_typical.lib'
+.PHONY: eco-top-views eco-sdc
+eco-top-views: $(eco)/sfp_top/views.done
+$(eco)/sfp_top/views.done: $(eco)/sfp_top/eco.done $(eco)/sources.done flow/common/handoff_views.tcl
+	for corner in slow typical fast; do \
+	  $(eco_top_views_orfs) run CORNERS=$$corner ABSTRACT_STAGE=6_final \
+	    SDC_FILE=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	@for view in $(eco_top_views); do \
+	  test -s $$view || { echo "$$view was not written"; exit 1; }; \
+	done
+	touch $@
+
+# Each level's constraints of each mode, resolved by the timer on the ECO'd
+# database with the tree built, so that every port budget is a number against
+# a register's clock pin and nothing sources the sign-off library. A fresh sta
+# session then reads each file alone on the same netlist and parasitics, and
+# fails if the arrival or slack at any port differs. Arguments: the level's
+# flow command, its constraints folder.
+standalone_sdc = for mode in func shift; do \
+    $(1) run 'CORNERS=slow typical fast' SDC_STAGE=6_final SDC_MODE=$$mode SDC_INPUT=$(2)/$$mode.sdc \
+      RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode && \
+    $(1) run 'CORNERS=slow typical fast' SDC_STAGE=6_final SDC_MODE=$$mode SDC_READ_BACK=1 \
+      OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+      RUN_LOG_NAME_STEM=sdc_read_back_$$mode || exit 1; \
+  done
+eco-sdc: $(eco)/sfp_lane/sdc.done $(eco)/sfp_top/sdc.done
+$(eco)/sfp_lane/sdc.done: $(eco)/sfp_lane/eco.done flow/common/handoff_sdc.tcl \
+  flow/sfp_lane/func.sdc flow/sfp_lane/shift.sdc
+	$(call standalone_sdc,$(eco_orfs),$(CURDIR)/flow/sfp_lane)
+	touch $@
+$(eco)/sfp_top/sdc.done: $(eco)/sfp_top/eco.done $(eco)/sources.done flow/common/handoff_sdc.tcl
+	$(call standalone_sdc,$(eco_top_views_orfs),$(CURDIR)/$(eco)/flow/sfp_top)
+	touch $@
+
 # HAND-OFF
 # GDS, LEF, Liberty, netlists, SPEF, SDC and databases of both levels in one
 # folder, with MANIFEST.tsv naming the run behind each file. The target builds
@@ -490,14 +534,13 @@ HANDOFF_LANE ?= build/eco/sfp_lane
 HANDOFF_LANE_LOG ?= $(HANDOFF_LANE)/logs/eco.log
 HANDOFF_LANE_TARGET ?= eco-lane
 HANDOFF_VIEWS_TARGET ?= eco-lane-views
-HANDOFF_LANE_SDC ?= flow/sfp_lane
 HANDOFF_LANE_SIGNOFF ?= build/signoff/sfp_lane_eco
 HANDOFF_LANE_CONFIG ?= signoff/sfp_lane_eco.toml
 HANDOFF_TOP ?= build/eco/sfp_top
 HANDOFF_TOP_LOG ?= $(HANDOFF_TOP)/logs/eco.log
 HANDOFF_TOP_TARGET ?= eco-top
-HANDOFF_TOP_SDC ?= build/eco/flow/sfp_top
-HANDOFF_TOP_SDC_TARGET ?= eco-sources
+HANDOFF_TOP_VIEWS_TARGET ?= eco-top-views
+HANDOFF_SDC_TARGET ?= eco-sdc
 HANDOFF_TOP_SIGNOFF ?= build/signoff/sfp_top_eco
 HANDOFF_TOP_CONFIG ?= signoff/sfp_top_eco.toml
 
@@ -509,14 +552,16 @@ handoff_lane_items = \
   $(call handoff_item,sfp_lane.lef,$(HANDOFF_LANE)/sfp_lane.lef,$(HANDOFF_VIEWS_TARGET),$(HANDOFF_LANE)/logs/abstract_slow.log) \
   $(foreach corner,slow typical fast,$(call handoff_item,sfp_lane_$(corner).lib,$(HANDOFF_LANE)/sfp_lane_$(corner).lib,$(HANDOFF_VIEWS_TARGET),$(HANDOFF_LANE)/logs/abstract_$(corner).log)) \
   $(foreach corner,SS TT FF,$(call handoff_item,sfp_lane_$(corner).spef,$(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef,signoff run $(HANDOFF_LANE_CONFIG),$(HANDOFF_LANE_SIGNOFF)/report.json)) \
-  $(foreach mode,func shift,$(call handoff_item,sfp_lane_$(mode).sdc,$(HANDOFF_LANE_SDC)/$(mode).sdc,checkout,$(HANDOFF_LANE_SIGNOFF)/report.json)) \
+  $(foreach mode,func shift,$(call handoff_item,sfp_lane_$(mode).sdc,$(HANDOFF_LANE)/sfp_lane_$(mode).sdc,$(HANDOFF_SDC_TARGET),$(HANDOFF_LANE)/logs/sdc_read_back_$(mode).log)) \
   $(call handoff_item,sfp_lane_signoff.json,$(HANDOFF_LANE_SIGNOFF)/report.json,signoff run $(HANDOFF_LANE_CONFIG),$(HANDOFF_LANE_SIGNOFF)/report.json)
 handoff_top_items = \
   $(call handoff_item,sfp_top.gds,$(HANDOFF_TOP)/results/6_final.gds,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP)/logs/6_1_merge.log) \
   $(call handoff_item,sfp_top.odb,$(HANDOFF_TOP)/results/6_final.odb,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP_LOG)) \
   $(call handoff_item,sfp_top.v,$(HANDOFF_TOP)/results/6_final.v,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP_LOG)) \
+  $(call handoff_item,sfp_top.lef,$(HANDOFF_TOP)/sfp_top.lef,$(HANDOFF_TOP_VIEWS_TARGET),$(HANDOFF_TOP)/logs/views_slow.log) \
+  $(foreach corner,slow typical fast,$(call handoff_item,sfp_top_$(corner).lib,$(HANDOFF_TOP)/sfp_top_$(corner).lib,$(HANDOFF_TOP_VIEWS_TARGET),$(HANDOFF_TOP)/logs/views_$(corner).log)) \
   $(foreach corner,SS TT FF,$(call handoff_item,sfp_top_$(corner).spef,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef,signoff run $(HANDOFF_TOP_CONFIG),$(HANDOFF_TOP_SIGNOFF)/report.json)) \
-  $(foreach mode,func shift,$(call handoff_item,sfp_top_$(mode).sdc,$(HANDOFF_TOP_SDC)/$(mode).sdc,$(HANDOFF_TOP_SDC_TARGET),$(HANDOFF_TOP_SIGNOFF)/report.json)) \
+  $(foreach mode,func shift,$(call handoff_item,sfp_top_$(mode).sdc,$(HANDOFF_TOP)/sfp_top_$(mode).sdc,$(HANDOFF_SDC_TARGET),$(HANDOFF_TOP)/logs/sdc_read_back_$(mode).log)) \
   $(call handoff_item,sfp_top_signoff.json,$(HANDOFF_TOP_SIGNOFF)/report.json,signoff run $(HANDOFF_TOP_CONFIG),$(HANDOFF_TOP_SIGNOFF)/report.json)
 
 handoff: flow/common/handoff.py
@@ -592,15 +637,40 @@ $(eval $(call release_step,flat-timing,sfp_lane sfp_top,,,$$(MAKE) -j 2 flat-tim
 $(eval $(call release_step,ir-spread,sfp_lane sfp_top,,,$$(MAKE) -j1 ir-spread))
 $(eval $(call release_step,eco-flat-timing,sfp_lane_eco sfp_top_eco,step-eco-top,,$$(MAKE) -j 2 eco-flat-timing))
 $(eval $(call release_step,eco-ir-spread,sfp_lane_eco sfp_top_eco,,,$$(MAKE) -j1 eco-ir-spread))
-$(eval $(call release_step,handoff,sfp_lane_eco sfp_top_eco,step-eco-top,,$$(MAKE) -j1 handoff))
+$(eval $(call release_step,handoff-views,,step-eco-top,$(eco_top_built) $(eco_lane_built),$$(MAKE) -j1 eco-top-views eco-sdc))
+$(eval $(call release_step,handoff,sfp_lane_eco sfp_top_eco handoff-views,step-eco-top,,$$(MAKE) -j1 handoff))
 
 # CONTINUOUS INTEGRATION
-# Sources, bench, mutants and coverage of both levels, the four-state reset
-# check, the lane through placement with the flow's checks and targets, and
-# both levels' constraints by the early run.
+# Sources, bench, mutants and coverage of both levels and of both ECO
+# configurations on the patched copies, the four-state reset check, the lane
+# through placement with the flow's checks and targets, and both levels'
+# constraints by the early run. Every check runs (-k), and the target fails if
+# any of them failed.
+CI_JOBS ?= 3
+CI_SIGNOFF_CORES ?= 3
+ci_configs = sfp_top_eco sfp_top sfp_lane_eco sfp_lane
+.PHONY: ci-layout $(ci_configs:%=ci-%)
+
+# The patched copies are made before the parallel runs. While eco-sources
+# runs, make gives the place of the top's ECO run to the next job, and that
+# run would then wait behind both lane runs. A patch that fails here is tried
+# again by the ECO runs, which then fail.
 ci:
-	signoff run signoff/sfp_lane.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/sfp_top.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) reset-x place-lane targets-sfp_lane early-lane
-	$(MAKE) abstract-lane LANE_VIEW_STAGE=3_place
-	$(MAKE) early-top
+	-$(MAKE) eco-sources
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target reset-x ci-layout $(ci_configs:%=ci-%)
+
+# The layout steps run one recipe at a time, as in the release steps.
+ci-layout:
+	$(MAKE) -j1 place-lane targets-sfp_lane early-lane
+	$(MAKE) -j1 abstract-lane LANE_VIEW_STAGE=3_place
+	$(MAKE) -j1 early-top
+
+# The sign-off runs share the jobs with the layout steps, the two top runs
+# first because the top's mutants take longest. At most the layout's 8 cores
+# and two runs of 3 are busy at once. The runs write to build/ci, so that they
+# never empty the full runs' folders in build/signoff, which flat timing, the
+# IR check and the hand-off read.
+ci-sfp_lane_eco ci-sfp_top_eco: $(eco)/sources.done
+$(ci_configs:%=ci-%): ci-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage \
+	  -j $(CI_SIGNOFF_CORES) --out build/ci/$*
