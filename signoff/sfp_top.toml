@@ -40,8 +40,7 @@ lib = { slow = "build/sfp_lane/sfp_lane_slow.lib", typical = "build/sfp_lane/sfp
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "both resets are asynchronous pins that reach only the two-flop reset synchronizers of both clocks"
+reason = "both resets are asynchronous pins that reach only the two-flop reset synchronizers of both clocks, in shift mode as well, where the functional paths are timed"
 
 [[crossing]]
 scheme = "other"
@@ -53,7 +52,8 @@ reason = "the lanes' scan inputs reach only SI pins of their chains, which scan_
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cmd_req", "u_apb_regs.status_ack", "u_apb_regs.status_req"]
-reason = "toggles of the two-phase command and status handshakes, each into its own two-flop synchronizer"
+gated_by = ["u_apb_reset_clk_sync.rst"]
+reason = "toggles of the two-phase command and status handshakes, each into its own two-flop synchronizer; the APB reset, synchronized to clk, clears the core's ends of both handshakes"
 
 [[crossing]]
 scheme = "qualified"
