@@ -273,8 +273,12 @@ pins                                      dir  setup, SS (ps)          hold, FF 
   with the lane's own margin, but a lane with no hold margin at those pins
   would not. On the earlier ECO'd top (``eco_top_02``) ``tok_ready`` kept
   -12.5 ps at SS and -2.5 ps at FF.
-* ``scan_en`` is held by case analysis in both modes, so no path through it
-  is timed. The lanes' ``scan_in`` and ``scan_out`` are setup false paths in
+* Shift mode times ``scan_en`` at ``clk`` against the 5 ns shift budget.
+  The lane alone keeps +4,379 ps of setup at SS and +16.6 ps of hold at FF
+  from it (``lane_15``). At the top the SE pins of the ``pclk`` chain are
+  held at 1 instead, because behind a 5 ns input budget at ``clk`` the
+  crossing into ``pclk`` cannot meet its 943 ps bound, so that chain's
+  enable is not timed. Functional mode holds ``scan_en`` at 0. The lanes' ``scan_in`` and ``scan_out`` are setup false paths in
   functional mode (about 300 um from the south edge to the lanes and back,
   with no function in that mode), and hold stays timed.
 
@@ -316,8 +320,8 @@ flops of each clock domain are ordered by clock branch along a serpentine of
 5.4 um row bands and cut into equal chains, so the order inside a chain is
 that of the netlist.
 
-Shift mode holds ``scan_en`` at 1, runs every clock at 10 ns and opens every
-clock gate. Both resets are held inactive during shift. ``make scan-shift``
+In shift the tester holds ``scan_en`` at 1, runs every clock at 10 ns, and
+every clock gate is open. Both resets are held inactive during shift. ``make scan-shift``
 traces every chain of both netlists through buffers, inverters and the
 lanes' hierarchy, and writes the chain table (index, length, inversion,
 clock) to ``build/scan_shift/LEVEL/chains.txt``. It then shifts a
@@ -370,42 +374,140 @@ Hand-off
 --------
 
 ``make handoff`` copies the ECO'd design's views of both levels into one
-folder (``HANDOFF_DIR``, by default ``build/handoff``) and fails, copying
-nothing, if any file or the record of its run is missing or empty:
+folder (``HANDOFF_DIR``, by default ``build/handoff``). It builds nothing
+itself and fails, copying nothing, if any file or the record of its run is
+missing or empty. ``make signoff`` runs every step below before it.
 
-=================================  ===============================================
-file                               content
-=================================  ===============================================
-``sfp_top.gds``, ``sfp_lane.gds``  layout, the top's with the lanes merged
-``sfp_lane.lef``                   the lane's abstract
-``sfp_lane_slow.lib``,             the lane's timing views, one a corner
-``sfp_lane_typical.lib``,
-``sfp_lane_fast.lib``
-``sfp_top.v``, ``sfp_lane.v``      final netlists
-``LEVEL_SS.spef``,                 parasitics of each level at each corner
-``LEVEL_TT.spef``,
-``LEVEL_FF.spef``
-``LEVEL_func.sdc``,                constraints of each level and mode
-``LEVEL_shift.sdc``
-``sfp_top.odb``, ``sfp_lane.odb``  the ECO databases
-``LEVEL_signoff.json``             each level's sign-off report
-``MANIFEST.tsv``                   size, SHA-256, source and run of every file
-=================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 38 26
+
+   * - file
+     - content
+     - written by
+   * - ``sfp_top.gds``
+     - the top's layout, with the lanes' layout merged
+     - ``make eco-top``
+   * - ``sfp_top.odb``
+     - the top's ECO database
+     - ``make eco-top``
+   * - ``sfp_top.v``
+     - the top's final netlist
+     - ``make eco-top``
+   * - ``sfp_top.lef``
+     - the top's abstract
+     - ``make eco-top-views``
+   * - ``sfp_top_slow.lib``, ``sfp_top_typical.lib``, ``sfp_top_fast.lib``
+     - the top's timing views, one a corner
+     - ``make eco-top-views``
+   * - ``sfp_top_func.sdc``, ``sfp_top_shift.sdc``
+     - the top's stand-alone constraints, one a mode
+     - ``make eco-sdc``
+   * - ``sfp_top_SS.spef``, ``sfp_top_TT.spef``, ``sfp_top_FF.spef``
+     - the top's parasitics at each corner
+     - ``signoff run signoff/sfp_top_eco.toml``
+   * - ``sfp_top_signoff.json``
+     - the top's sign-off report
+     - ``signoff run signoff/sfp_top_eco.toml``
+   * - ``sfp_lane.gds``
+     - the lane's layout
+     - ``make eco-lane``
+   * - ``sfp_lane.odb``
+     - the lane's ECO database
+     - ``make eco-lane``
+   * - ``sfp_lane.v``
+     - the lane's final netlist
+     - ``make eco-lane``
+   * - ``sfp_lane.lef``
+     - the lane's abstract
+     - ``make eco-lane-views``
+   * - ``sfp_lane_slow.lib``, ``sfp_lane_typical.lib``, ``sfp_lane_fast.lib``
+     - the lane's timing views, one a corner
+     - ``make eco-lane-views``
+   * - ``sfp_lane_func.sdc``, ``sfp_lane_shift.sdc``
+     - the lane's stand-alone constraints, one a mode
+     - ``make eco-sdc``
+   * - ``sfp_lane_SS.spef``, ``sfp_lane_TT.spef``, ``sfp_lane_FF.spef``
+     - the lane's parasitics at each corner
+     - ``signoff run signoff/sfp_lane_eco.toml``
+   * - ``sfp_lane_signoff.json``
+     - the lane's sign-off report
+     - ``signoff run signoff/sfp_lane_eco.toml``
+   * - ``MANIFEST.tsv``
+     - size, SHA-256, source and run of every file
+     - ``make handoff``
 
 The manifest names the commit of the checkout (and whether it had
 uncommitted changes), each level's sign-off verdict, and for every file the
 make target or sign-off command that made it, with its stage log or sign-off
-report and date. A file that a sign-off run read is compared with the hash
-that run recorded, so a view rebuilt after sign-off is marked there. The
-``HANDOFF_`` variables point the target at another build, for example the
-frozen one.
+report and date. For the constraints that log is the read-back check below.
+A file that a sign-off run read is compared with the hash that run recorded,
+so a view rebuilt after sign-off is marked there. The ``HANDOFF_`` variables
+point the target at another build of the same files.
 
 * The three SPEF files of a level are the same extraction, because the kit
   has one set of RC rules for every corner.
-* The SDC files read the sign-off command's SDC library for the mean clock
-  arrival that every port budget is taken against. The sign-off folder of
-  each level keeps the resolved constraints of each mode and corner
-  (``timing/MODE/CORNER/effective.sdc``).
+* The lane's views are those the top was closed against. Their session
+  extracts the lane but never reads the extraction into the timer, so they
+  carry no wire parasitics. On the routed frozen lane their slow clock tree
+  path reads 162.1 to 277.2 ps, against 208.5 to 314.8 ps with the route's
+  SPEF read.
+
+Timing views of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip places ``sfp_top`` from ``sfp_top.lef`` and times it from the three
+Liberty views. We write them from the ECO'd top's routed database and the
+extraction that its ECO wrote, in one openroad session a corner, because a
+session with several corners gives the fast view the slow delays. The lanes
+are read from the ECO'd lane's view of the same corner and the voxel banks
+from their typical view, with the ECO's functional constraints.
+
+* The views carry no driving cell. The top's constraints set one on every
+  input, and ``write_timing_model`` would add its delay to every arc, so it
+  is left out while they are read.
+* ``scan_en`` keeps its arcs, so that the chip can time it.
+* Each clock pin carries the top's own tree as its clock tree path, as the
+  lane's views do inside the top.
+* The abstract blocks M1 to M7 over the whole outline. The signal pins are
+  on M4 (west and east) and M7 (north and south), and the supply pins
+  include the M7 straps that the chip grid joins.
+
+Every arc through a voxel bank rests on its typical view and is an estimate.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints take every port budget from the sign-off
+command's SDC library, which another timer cannot read. ``make eco-sdc``
+therefore reads them on each level's ECO database, with the route's
+parasitics, the tree built and the slow, typical and fast corners loaded,
+and writes what the timer then holds with OpenSTA's ``write_sdc``, one file
+a mode. Each budget becomes a plain delay against the clock pin of the
+register whose arrival is nearest the mean at all three corners
+(``set_input_delay 472 -clock clk -reference_pin [get_pins ...]``), so a
+file goes with its level's netlist. The values are in ps and fF, and the
+file says so with ``set_units``. The written files carry no comments, and
+the reason for every exception stands in the committed constraints.
+
+Sign-off reads the committed files in one session a corner and can take
+each budget from another register at each corner. On the routed frozen lane
+the two readings differ by at most 0.9 ps at any port at SS and 0.3 ps at
+FF.
+
+Each file is checked in a fresh sta session that reads only the flow's
+Liberty lists, the netlist and parasitics of the writing session, and the
+written file. The step fails if the file sources anything or names the
+sign-off command, or if the rise or fall arrival, early or late, at any
+port or the setup or hold slack at any port differs from the writing
+session by more than 0.01 ps. A port that no timed path passes (held by
+case analysis, or unloaded) has no slack in openroad and minus its arrival
+in sta, and counts as the same. The check's log is
+``logs/sdc_read_back_MODE.log`` in each level's ECO folder.
+
+Both steps have run on a placed top with estimated parasitics and on the
+routed frozen lane, but not yet on the ECO'd design, so the hand-off named
+under Open items predates them.
 
 Open items
 ----------
@@ -413,36 +515,31 @@ Open items
 The design is not signed off. Each item below stands in ``signoff/pending``
 or comes from the run named.
 
-* The lane and the ECO'd lane pass sign-off (``lane_12``, ``eco_08``; the
-  ECO'd lane also under the release bars).
-* ``make signoff`` at c52ae5e builds the closed top (``repair_r17``, the
-  route repair of ``top_16``) and the ECO'd top (``eco_top_05``, the ECO
-  on ``repair_r17`` with a final threshold-voltage swap of six cells);
-  both are SIGNOFF OPEN on the IR row alone: setup +16.5 and +12.1 ps at
-  SS, hold +7.0 and +11.2 ps at FF, no slew pin (worst 307.0 and
-  271.5 ps), port skew 42.9 and 42.2 ps; DRC, routing, LVS and (for the
-  ECO) the frozen checks pass. Neither top is signed off. The hand-off
-  files come from this run.
-* Top IR drop: sign-off's analysis reads 3.00% and 4.49% (ECO'd top 3.02%
-  and 4.52%) with each lane's power on one row, a fault of the analysis
-  listed in ``signoff/pending``; the own check with the lane load in place
-  reads 0.97% VDD and 0.99% VSS on both tops (estimate, typical-only
-  memories).
+* The lane and the ECO'd lane pass sign-off (``lane_15``, ``eco_11``).
+* The closed top of the present RTL (``repair_r19``) keeps +0.1 ps of
+  setup at SS and +2.2 ps of hold at FF in functional mode, and misses
+  four items: ``scan_en`` into ``u_vox_load.wr_data[187]`` misses hold by
+  11.5 ps at FF in shift, since the flow's repair never sees ``scan_en``;
+  one pass-through port net reads 390.1 ps of slew; port skew reads
+  55.1 ps against 47.15 ps; and the IR tool row.
+* The ECO'd top of the present RTL (``eco_top_07``) has no sign-off run
+  yet; ``eco_top_05``, on the RTL before the mends, was SIGNOFF OPEN on
+  the IR row alone.
+* Top IR drop: sign-off's analysis puts each lane's power on one row, a
+  fault of the analysis listed in ``signoff/pending``; the own check with
+  the lane load in place stands in (estimate, typical-only memories).
 * The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
-  kept for the ECO (``lane_12``); the ECO'd lane keeps +30.6 ps into the
-  accumulators after routing (``eco_08``).
+  kept for the ECO (``lane_15``); the ECO'd lane keeps +30.6 ps into the
+  accumulators after routing (``eco_11``).
+* The lane's timing views carry no wire parasitics. Their session extracts
+  the lane but never reads the extraction into the timer (49,209
+  unannotated drivers on ``lane_15``), and the top was closed against
+  them. Flat timing, with both levels' extracted parasitics, covers the
+  boundary.
+* ``scan_en`` into the top's ``pclk`` chain is not timed (section Port
+  budgets).
 * The pass-through link between two projectors has not been timed at chip
-  level; ``pt_in`` into station 1 is the worst flat path at SS, 16.0 ps
-  (``repair_r17``) and 13.8 ps (``eco_top_05``).
-* ``make signoff`` from a fresh clone of 4b7474b, from an empty
-  ``build/``, ran every step once to its end at that commit and gave the
-  same bytes (date fields aside) and figures as the run above
-  (``repair_r18``, ``eco_top_06``; release run record). It was resumed
-  at the same commit after a session stop and after an out-of-memory
-  kill of the top's sign-off run, so it did not run uninterrupted.
-* The closed top's side of ``tok_ready`` and of the drain outputs keeps
-  -4.6 and -4.8 ps of hold at FF against the lane's budget (section Port
-  budgets); the ECO'd top keeps every budget.
+  level.
 * Only the scan shift is simulated. No capture pattern and no chain order
   file for a tester is produced.
 * The memories have typical views only, so paths through them, power and IR

@@ -73,3 +73,7 @@ eco_10,sfp_lane,ECO and sign-off (make signoff in a fresh clone),81.756x163.62,3
 top_17,sfp_top,GDS (make signoff in a fresh clone),370.224x264.33,,,,0,,,74335,,,"same clone, 8 threads, 23:04 to 01:17: synthesized, placed, clock-tree, routed and final databases, final DEF and netlist the same bytes as top_16 (global route log differs in run times only; SPEF in its *DATE line only)"
 repair_r18,sfp_top,route repair and sign-off (make signoff in a fresh clone),370.224x264.33,16.5,0.0,7.0,0,0,12532,74335,16.3,,"make signoff in the fresh clone of 4b7474b, resumed at the same commit after the session stop (route repair begun again, 12 threads, 01:45 to 02:43): repaired estimate +16.0 / +12.0 ps, router 0 violations, final -0.4 ps SS, vt_swap 4 cells +17.4 ps, hold +7.0 ps FF; final database, DEF, netlist and SDC the same bytes as repair_r17 (SPEF differs in its *DATE line only); its signoff run -j 6 was ended at 03:52 by the out-of-memory killer (a third top sign-off run, the --record run, stood beside make signoff's two) and ran again alone 04:42 to 05:26: SIGNOFF OPEN (29 passed; open: ir tool row 3.00% VDD / 4.49% VSS) with repair_r17's figures (setup +16.5 SS / +159.8 FF, hold +7.0 FF / +23.0 SS, shift +715.7 ps, worst slew 307.0 ps, port skew 42.9 ps, DRC 0, LVS clean, 93163 placed, 73.8%, 226.32 mW); targets met; scan shift PASS; flat timing PASS all four (func SS +16.0, hold FF +4.8 ps), same summary; ir-spread 0.97% / 0.99% PASS; signoff run --record (second clone, -j 3): SIGNOFF OPEN, 28 passed, 14 figures to runs/signoff.csv"
 eco_top_06,sfp_top,ECO and sign-off (make signoff in a fresh clone),370.224x264.33,12.1,0.0,11.2,0,0,12542,74335,16.3,,"same clone at 4b7474b: top ECO on repair_r18 with eco_10's views, 12 threads, 02:43 to 03:42: router 0 violations, final +2.9 ps SS, vt_swap 6 cells +12.6 ps, hold +11.2 ps FF; final database, DEF, netlist and SDC the same bytes as eco_top_05; signoff run -j 6 (03:42 to 04:30): SIGNOFF OPEN (30 passed; open: ir tool row 3.02% / 4.52%) with eco_top_05's figures; eco flat timing PASS all four, same summary as eco_top_05; eco-ir-spread 0.97% / 0.99% PASS; make handoff 22 files, the same bytes as at c52ae5e but GDS (BGNLIB and BGNSTR dates), SPEF (*DATE) and the sign-off reports; make signoff exit 2 at 05:36 on the two sum-register margin steps alone"
+lane_15,sfp_lane,GDS and sign-off (relayout of the RTL mends),81.756x163.62,23.3,0.0,5.5,0,0,6055.2,46550,29.1,,"ad2aa16 and aec2004 with an empty build/, 8 threads, 13:48 to 14:32 (lane to GDS and views); lane inputs unchanged since lane_14; signoff run signoff/sfp_lane.toml -j 5 --record: SIGNOFF PASS, 28 passed, lane_14's figures; scan_en now timed in shift: timed endpoints 16,332 to 20,236, exceptions 2 to 1, from scan_en +4,379 ps setup SS, +16.6 ps hold FF; targets met; scan shift PASS 4 chains; sum-register margin 180.8 ps (listed miss)"
+eco_11,sfp_lane,ECO and sign-off (relayout of the RTL mends),81.756x163.62,30.6,0.0,9.7,0,0,6117.3,49410,29.7,,"saturating-sum ECO on lane_15, 8 threads, 15:00 to 15:30; signoff run signoff/sfp_lane_eco.toml -j 5 --record: SIGNOFF PASS, 29 passed, eco_10's figures (46,832 synthesized cells); targets met; scan shift PASS; sum-register margin 30.6 ps (listed miss); stand-alone constraints read back equal at all 224 ports"
+top_18,sfp_top,GDS (relayout of the RTL mends),370.224x264.33,-11.0,-31.0,-6.4,0,0,,,,,"ad2aa16 against lane_15's views, 8 threads, 14:32 to 18:40 with the route repair: synthesis 73,813 cells (report_synth), placement 14:36 to 14:54, clock tree 9 min, global route 15:08 to 15:50 (repair at global route -7.8 ps), detailed route 0 violations at its 16th iteration in 82 min (22.8 GB; 25353, 3097, 2112, 132, 21, ... 0); flow final estimate setup -11.0 ps, hold -6.4 ps, 40 slew pins; 101,104 instances without fill, 73.6% utilization"
+repair_r19,sfp_top,route repair and sign-off (relayout of the RTL mends),370.224x264.33,0.1,0.0,2.2,0,,12532,,,,"route repair on top_18, 12 threads, 17:18 to 18:40: repaired estimate +15.7 ps setup SS, +12.0 ps hold FF; router 0 violations at its 28th iteration (26542, 3242, 2160, 150, 54, ...); final -9.2 ps SS, vt_swap 11 cells -1.9 ps, hold +2.0 ps FF (flow's extraction); signoff run signoff/sfp_top.toml -j 4 --record (from 18:42, beside the top ECO): setup func +0.1 ps SS, hold func +2.2 ps FF; FAIL slack hold/shift -11.5 ps FF (scan_en to u_vox_load.wr_data[187] SE, 1 endpoint), electrical 1 slew pin 390.1 ps SS (_117766_/A1, pt_in_data[68] port-buffer net), clocks port skew 55.1 ps (2 registers), crossings in shift (mended in the configuration at 48a326c: --only crossings 9 of 9); bench, equiv, rtl, gatesim, lvs, routing, placement, grid, power, macros pass"

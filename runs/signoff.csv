@@ -4,26 +4,26 @@ sfp_lane,cell_area_um2,6055.19
 sfp_lane,core_area_um2,13218.4
 sfp_lane,die_area_um2,13376.9
 sfp_lane,excepted_endpoints,0
-sfp_lane,exceptions,2
+sfp_lane,exceptions,1
 sfp_lane,hold_slack_ns,0.005526
 sfp_lane,period_ns,0.943
 sfp_lane,power_mw,39.0002
 sfp_lane,setup_slack_ns,0.023276
 sfp_lane,synth_cells,46550
-sfp_lane,timed_endpoints,16332
+sfp_lane,timed_endpoints,20236
 sfp_lane,wire_length_um,209085
 sfp_lane_eco,bench_lane_tokens_per_kcycle,2972
 sfp_lane_eco,cell_area_um2,6117.33
 sfp_lane_eco,core_area_um2,13218.4
 sfp_lane_eco,die_area_um2,13376.9
 sfp_lane_eco,excepted_endpoints,0
-sfp_lane_eco,exceptions,2
+sfp_lane_eco,exceptions,1
 sfp_lane_eco,hold_slack_ns,0.009716
 sfp_lane_eco,period_ns,0.943
 sfp_lane_eco,power_mw,39.2522
 sfp_lane_eco,setup_slack_ns,0.030624
 sfp_lane_eco,synth_cells,46832
-sfp_lane_eco,timed_endpoints,16342
+sfp_lane_eco,timed_endpoints,20248
 sfp_lane_eco,wire_length_um,223895
 sfp_top,bench_lane_tokens_per_kcycle,2972
 sfp_top,cell_area_um2,12532.4
