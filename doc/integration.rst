@@ -506,8 +506,9 @@ in sta, and counts as the same. The check's log is
 ``logs/sdc_read_back_MODE.log`` in each level's ECO folder.
 
 Both steps have run on a placed top with estimated parasitics and on the
-routed frozen lane, but not yet on the ECO'd design, so the hand-off named
-under Open items predates them.
+routed frozen lane, and the constraint step on the ECO'd lane ``eco_11``
+(the same figures at all 224 ports in both modes). Neither has run on an
+ECO'd top of the present RTL, so no hand-off folder of it has been built.
 
 Open items
 ----------
@@ -516,18 +517,21 @@ The design is not signed off. Each item below stands in ``signoff/pending``
 or comes from the run named.
 
 * The lane and the ECO'd lane pass sign-off (``lane_15``, ``eco_11``).
-* The closed top of the present RTL (``repair_r19``) keeps +0.1 ps of
-  setup at SS and +2.2 ps of hold at FF in functional mode, and misses
-  four items: ``scan_en`` into ``u_vox_load.wr_data[187]`` misses hold by
+* The closed top of the present RTL (``repair_r19``) gives SIGNOFF FAIL
+  with 24 checks passed. It keeps +0.1 ps of setup at SS and +2.2 ps of
+  hold at FF in functional mode, its crossings pass once the entries hold
+  in shift mode, and it misses four items: ``scan_en`` into ``u_vox_load.wr_data[187]`` misses hold by
   11.5 ps at FF in shift, since the flow's repair never sees ``scan_en``;
   one pass-through port net reads 390.1 ps of slew; port skew reads
   55.1 ps against 47.15 ps; and the IR tool row.
 * The ECO'd top of the present RTL (``eco_top_07``) has no sign-off run
   yet; ``eco_top_05``, on the RTL before the mends, was SIGNOFF OPEN on
   the IR row alone.
-* Top IR drop: sign-off's analysis puts each lane's power on one row, a
-  fault of the analysis listed in ``signoff/pending``; the own check with
-  the lane load in place stands in (estimate, typical-only memories).
+* Top IR drop: sign-off's analysis puts each lane's power on one row and
+  reads 3.00% VDD and 4.49% VSS, a fault of the analysis listed in
+  ``signoff/pending``; the own check with the lane load in place reads
+  0.97% VDD and 1.01% VSS on ``repair_r19`` (estimate, typical-only
+  memories).
 * The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
   kept for the ECO (``lane_15``); the ECO'd lane keeps +30.6 ps into the
   accumulators after routing (``eco_11``).

@@ -82,6 +82,20 @@ then read -9.2 ps at SS, and 11 threshold-voltage swaps brought it to
     FAIL  clocks       15 of 16 items passed
           fail port_skew/func/SS/clk: 0.055095 ns (at most 0.04715), g_engine[2].u_engine.g_slot[0].stored[95]$_DFF_P_/CLK at 0.491, mean 0.5461; 2 of 2079 port registers over
 
+The run ended at 20:24 with SIGNOFF FAIL, 24 passed::
+
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 2.9987 % (at most 1.5), 21 mV at u_lane2 (230.832, 181.98) [open: tool: ...]
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL sfp_top (not signed off): 24 passed; failed: crossings, slack, clocks, electrical; open: ir
+
+Functional setup keeps +0.1 ps at SS and hold +2.2 ps at FF; bench,
+equivalence, RTL comparison, gate simulation, mutants, DRC, LVS, routing
+and power (225.56 mW) pass. The IR tool row reads 3.00% VDD and 4.49% VSS,
+as on every earlier top. The own checks: targets met (SLVT 15.8% of
+90,920 cells), scan shift PASS on 24 chains, IR with the lane load in
+place 0.97% VDD and 1.01% VSS (PASS).
+
 * Crossings. With ``scan_en`` free in shift, the functional paths of that
   mode are searched too. The reset entry named the functional mode alone,
   and the APB reset, synchronized to ``clk``, clears the core's ends of the

@@ -26,19 +26,19 @@ sfp_lane_eco,synth_cells,46832
 sfp_lane_eco,timed_endpoints,20248
 sfp_lane_eco,wire_length_um,223895
 sfp_top,bench_lane_tokens_per_kcycle,2972
-sfp_top,cell_area_um2,12532.4
+sfp_top,cell_area_um2,12322.3
 sfp_top,core_area_um2,97461.5
 sfp_top,die_area_um2,97861.3
 sfp_top,excepted_endpoints,1336
 sfp_top,exceptions,18
-sfp_top,hold_slack_ns,0.007004
+sfp_top,hold_slack_ns,-0.011685
 sfp_top,max_delays_ns,0.943
 sfp_top,period_ns,0.943
-sfp_top,power_mw,226.324
-sfp_top,setup_slack_ns,0.016479
-sfp_top,synth_cells,74335
-sfp_top,timed_endpoints,55394
-sfp_top,wire_length_um,905814
+sfp_top,power_mw,225.564
+sfp_top,setup_slack_ns,7.1e-05
+sfp_top,synth_cells,73813
+sfp_top,timed_endpoints,67943
+sfp_top,wire_length_um,879434
 sfp_top_eco,bench_lane_tokens_per_kcycle,2972
 sfp_top_eco,cell_area_um2,12542.3
 sfp_top_eco,core_area_um2,97461.5
