@@ -523,7 +523,9 @@ or comes from the run named.
   in shift mode, and it misses four items: ``scan_en`` into ``u_vox_load.wr_data[187]`` misses hold by
   11.5 ps at FF in shift, since the flow's repair never sees ``scan_en``;
   one pass-through port net reads 390.1 ps of slew; port skew reads
-  55.1 ps against 47.15 ps; and the IR tool row.
+  55.1 ps against 47.15 ps; and the IR tool row. Flat timing with
+  ``lane_15`` reads -0.2 ps of functional setup at SS and the same
+  ``scan_en`` hold miss in shift (-11.3 ps at FF).
 * The ECO'd top of the present RTL (``eco_top_07``) has no sign-off run
   yet; ``eco_top_05``, on the RTL before the mends, was SIGNOFF OPEN on
   the IR row alone.

@@ -96,6 +96,16 @@ as on every earlier top. The own checks: targets met (SLVT 15.8% of
 90,920 cells), scan shift PASS on 24 chains, IR with the lane load in
 place 0.97% VDD and 1.01% VSS (PASS).
 
+Flat timing of ``repair_r19`` with ``lane_15`` (``make flat-timing``)::
+
+    func   SS  setup -0.2   hold 22.1   FAIL
+    shift  SS  setup 727.7  hold -6.0   FAIL
+    func   FF  setup 77.0   hold 2.4    PASS
+    shift  FF  setup 835.5  hold -11.3  FAIL
+
+The functional setup miss is 0.3 ps worse than the top's sign-off reads
+against the lane's views, which carry no wire parasitics (below).
+
 * Crossings. With ``scan_en`` free in shift, the functional paths of that
   mode are searched too. The reset entry named the functional mode alone,
   and the APB reset, synchronized to ``clk``, clears the core's ends of the
@@ -117,9 +127,10 @@ place 0.97% VDD and 1.01% VSS (PASS).
   the mean. The route repair's clock plan acts on late port registers only.
 
 The top ECO (``eco_top_07``, 12 threads from 18:41) reached a repaired
-estimate of +16.0 ps setup and +12.0 ps hold before its router; the router
-had not finished when this record was written, and the ECO'd top has no
-sign-off run.
+estimate of +16.0 ps setup and +12.0 ps hold before its router. The router
+stood at 6 violations at its 48th iteration (26,339, 3,346, 2,361, 233,
+86, 79, ... 11 at the 16th, 7 at the 28th) when this record was written;
+where it ended, and any sign-off of the ECO'd top, are not recorded.
 
 Before and after
 ----------------
@@ -132,6 +143,8 @@ hold, func FF              +7.0 ps            +2.2 ps
 hold, shift FF             +7.0 ps            -11.5 ps (scan_en)
 worst slew                 307.0 ps           390.1 ps
 port skew                  42.9 ps            55.1 ps
+flat timing, func SS       +16.0 ps           -0.2 ps
+flat timing, shift FF      +4.8 ps (hold)     -11.3 ps (hold)
 timed in shift             no ``scan_en``     ``scan_en`` at clk
 =========================  =================  ==================
 
