@@ -298,15 +298,16 @@ $(eco)/sfp_lane/eco.done: $(eco)/sources.done build/sfp_lane/final.done flow/sfp
 	touch $@
 
 # SATURATING-SUM LANE VIEWS
-# The ECO'd lane's LEF and Liberty, one session a corner as for
-# abstract-lane, written into build/eco/sfp_lane.
+# The ECO'd lane's LEF and Liberty, one session a corner, written into
+# build/eco/sfp_lane with the hand-off views' script, which times the lane
+# on its routed extraction. The top's ECO and the hand-off read them.
 eco_lane_views = $(eco)/sfp_lane/sfp_lane.lef $(eco)/sfp_lane/sfp_lane_slow.lib \
   $(eco)/sfp_lane/sfp_lane_fast.lib $(eco)/sfp_lane/sfp_lane_typical.lib
 eco-lane-views: $(eco)/sfp_lane/abstract.done
-$(eco)/sfp_lane/abstract.done: $(eco)/sfp_lane/eco.done flow/common/abstract.tcl
+$(eco)/sfp_lane/abstract.done: $(eco)/sfp_lane/eco.done flow/common/handoff_views.tcl
 	for corner in slow fast typical; do \
 	  $(eco_orfs) run CORNERS=$$corner ABSTRACT_STAGE=6_final \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 	@for view in $(eco_lane_views); do \
 	  test -f $$view || { echo "$$view was not written"; exit 1; }; \

@@ -314,8 +314,13 @@ M5, since the tree routes on M4 and up.
   because it holds ``scan_en`` low in functional mode and times it at 10 ns
   in shift mode.
 * The lane's timing views are written one corner a session from the routed
-  lane with extracted parasitics, without a driving cell and with
-  ``scan_en`` timed, so that its arcs exist.
+  lane, without a driving cell and with ``scan_en`` timed, so that its arcs
+  exist. The views the closed top is built against (``make abstract-lane``)
+  are timed without the lane's wires: their session extracts the lane but
+  never reads the extraction into the timer. The ECO'd lane's views, which
+  the top ECO, its sign-off and the hand-off read, are timed on the lane's
+  routed extraction (``make eco-lane-views``); on ``eco_11`` that moves
+  the slow clock-to-output of ``drn_valid`` from 394 ps to 461 ps.
 
 Top route repair
 ----------------
@@ -325,11 +330,14 @@ The routed top is repaired as a stage of its own (``make repair-top``,
 the stage changes are estimated from placement, every other net keeps its
 extraction. In order:
 
+* ``scan_en`` keeps its hold checks, with the 0 ps minimum input delay
+  that shift mode gives it; its setup counts in shift mode only;
 * the clock plan: delay buffers per branch as ``clock.tcl`` gives them,
   the next larger leaf buffer where register pins read too much slew, and
   a ``BUFx2`` in front of each port register more than 38 ps before the
   mean clock arrival, and the SLVT twin of the leaf buffer of each port
-  register more than 42 ps after it;
+  register more than 42 ps after it. The port registers include each
+  chain's head, which sign-off counts in functional mode;
 * port chains: on a path from an input port under 15 ps of setup slack,
   the run of single-load buffers whose bypass shortens the chain most is
   bypassed while it saves more than 20 um (hold buffers stay). Repair at

@@ -41,8 +41,15 @@ proc ::read_parasitics {spef} {
 # CONSTRAINTS
 # The SDC is read once the parasitics are in, so that its port budgets take
 # the mean clock arrival of the extracted tree, as sign-off does.
+# scan_en keeps its hold checks here. Sign-off times it at clk in shift
+# mode with the same 0 ps minimum input delay, and the repair that cut it
+# left the one branch that needed delay short (repair_r19: hold -11.5 ps at
+# FF in shift mode, u_vox_load.wr_data[187]/SE). Its setup counts in shift
+# mode only, against the 5 ns budget.
 set ::clock_tree_built 1
+set ::env(SCAN_EN_TIMED) 1
 read_sdc $::env(REPAIR_SDC)
+set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # NEW NETS
@@ -160,6 +167,11 @@ proc ::free_index {stem index} {
 # register pins read more slew at SS than the plan allows gets the next
 # larger buffer as its driver.
 source $::env(CLOCK_PLAN)
+# Sign-off counts each chain's head as a port register in functional mode,
+# where scan_in has a budget, so the repair's set keeps the scan inputs
+# (repair_r19: the head of chain 19, g_engine[2].u_engine.g_slot[0].stored[95],
+# 55.1 ps before the mean at SS, which the plan's wider exclusion left out).
+set clock_port_excluded {scan_en rst_n presetn}
 foreach {net_name count} $clock_delay_nets {
   set stem [string map {. _ [ _ ] {}} $net_name]_delay_
   set index 0
@@ -799,9 +811,13 @@ if {[env_var_equals REPAIR_ESTIMATE_ONLY 1]} {
 # ROUTING
 # The global router reroutes only the touched nets; every other net keeps
 # its guides. The detailed router starts from no wires at all: with the old
-# wires kept, it stopped twice on an untouched pin whose wire lands where
-# this run's pin access no longer puts an access point (repair_r6 and
-# repair_r7, DRT-1231 at g_engine[2].u_engine.p3_high[24]/SI).
+# wires kept, it stopped on an untouched pin whose wire lands where this
+# run's pin access no longer puts an access point (repair_r6 and repair_r7,
+# DRT-1231 at g_engine[2].u_engine.p3_high[24]/SI; repair_r20, with the
+# wires of the changed nets and of their neighbours' nets cleared, in its
+# third iteration at u_fp_gen.index_hold[2].j[1]/SI). A second router run
+# in the same session then ended on 1,950 violations that no iteration
+# moved (repair_r20).
 if {$changed} {
   foreach net $touched_nets {
     puts $log "rerouted [$net getName]"
