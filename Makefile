@@ -161,13 +161,21 @@ top_repair_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(top_repair) RESULTS_DIR=$(top_repair)/results LOG_DIR=$(top_repair)/logs \
   REPORTS_DIR=$(top_repair)/reports OBJECTS_DIR=$(top_repair)/objects \
   NUM_CORES=$(ROUTE_REPAIR_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
-build/sfp_top/repair.done: build/sfp_top/final.done flow/sfp_top/route_repair.tcl \
-  flow/sfp_top/vt_swap.tcl flow/sfp_top/func.sdc flow/sfp_top/global_route.tcl flow/sfp_top/clock.tcl
+route_repair_scripts = flow/sfp_top/route_repair.tcl flow/sfp_top/route_common.tcl \
+  flow/sfp_top/route_finish.tcl flow/sfp_top/route_mend.tcl flow/sfp_top/vt_swap.tcl
+# A router that ends with violations leaves 6_route_failed.odb, which
+# route_mend.tcl routes again in a session of its own.
+route_mend = { test -f $(2)/results/6_route_failed.odb && \
+  $(1) run REPAIR_OUTPUT_DIR=$(2)/results REPAIR_SDC=$(3) \
+    RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_mend.tcl RUN_LOG_NAME_STEM=mend; }
+build/sfp_top/repair.done: build/sfp_top/final.done $(route_repair_scripts) \
+  flow/sfp_top/func.sdc flow/sfp_top/global_route.tcl flow/sfp_top/clock.tcl
 	rm -rf $(top_repair)
 	mkdir -p $(top_repair)
 	$(top_repair_orfs) run REPAIR_INPUT_DIR=$(CURDIR)/build/sfp_top/results \
 	  REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
-	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_repair.tcl RUN_LOG_NAME_STEM=repair
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_repair.tcl RUN_LOG_NAME_STEM=repair || \
+	  $(call route_mend,$(top_repair_orfs),$(top_repair),$(CURDIR)/flow/sfp_top/func.sdc)
 	$(top_repair_orfs) run REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
 	$(top_repair_orfs) do-gds
@@ -333,13 +341,14 @@ eco_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   'DONT_USE_CELLS=$(DONT_USE)'
 eco-top: $(eco)/sfp_top/eco.done
 $(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sfp_lane/eco.done \
-  $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl flow/sfp_top/vt_swap.tcl
+  $(eco)/sfp_lane/abstract.done flow/sfp_top/eco.tcl $(route_repair_scripts)
 	rm -rf $(eco_top)
 	mkdir -p $(eco_top)/results
 	cp build/sfp_top/results/1_2_yosys.v $(eco_top)/results/
 	$(eco_top_orfs) run REPAIR_INPUT_DIR=$(top_repair)/results \
 	  REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
-	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/eco.tcl RUN_LOG_NAME_STEM=eco || \
+	  $(call route_mend,$(eco_top_orfs),$(eco_top),$(CURDIR)/$(eco)/flow/sfp_top/func.sdc)
 	$(eco_top_orfs) run REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
 	$(eco_top_orfs) do-gds

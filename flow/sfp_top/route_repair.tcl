@@ -9,11 +9,7 @@ file mkdir $output_dir $reports_dir
 set log [open $output_dir/repair.log w]
 set start_time [clock seconds]
 
-proc ::note {text} {
-  puts "REPAIR: $text"
-  puts $::log $text
-  flush $::log
-}
+source [file join [file dirname [info script]] route_common.tcl]
 
 read_db $input_dir/6_final.odb
 set block [ord::get_db_block]
@@ -24,12 +20,6 @@ if {[llength [info procs ::check_views]]} {
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
-
-proc ::read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
 # extract_parasitics drops the detailed router's patches from the database
 # in memory, and the router then read over half a million violations on
@@ -88,28 +78,6 @@ proc ::legalize {cells} {
   }
   check_placement -verbose
   return [llength $locked]
-}
-
-# TIMING COMMANDS
-proc ::slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return none
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-proc ::timing_note {stage} {
-  ::note "$stage: setup at slow [::slack -path_delay max -corner slow] ps,\
-    at fast [::slack -path_delay max -corner fast] ps,\
-    hold at fast [::slack -path_delay min -corner fast] ps, at slow [::slack -path_delay min -corner slow] ps"
-  foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
-      > $::reports_dir/repair_${stage}_setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
-      > $::reports_dir/repair_${stage}_hold_$corner.rpt
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports_dir/repair_${stage}_electrical.rpt
 }
 
 ::timing_note before
@@ -832,58 +800,18 @@ if {$changed} {
   }
   ::note "routing: wires of $cleared nets cleared for the detailed router"
 
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-    set route_arguments $::env(DETAILED_ROUTE_ARGS)
-  } else {
-    set route_arguments {}
-    append_env_var route_arguments dbProcessNode -db_process_node 1
-    append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var route_arguments OR_SEED -or_seed 1
-    append_env_var route_arguments OR_K -or_k 1
-    append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    lappend route_arguments -verbose 1
-  }
+  set route_arguments [::route_arguments]
   detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
   set violations [detailed_route_num_drvs]
   ::note "routing: $cleared nets routed, [llength $touched_nets] of them on new guides, $violations router violations"
+  # route_mend.tcl routes a failed database again in a session of its own.
   if {$violations > 0} {
     write_db $output_dir/6_route_failed.odb
     utl::error FLW 963 "Detailed routing left $violations violations."
   }
-
-  set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
-  if {$antenna_nets > 0 && [repair_antennas]} {
-    detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
-    set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
-    ::note "routing: antennas repaired, [detailed_route_num_drvs] router violations"
-  }
-  if {$antenna_nets > 0 || [detailed_route_num_drvs] > 0} {
-    utl::error FLW 964 "$antenna_nets nets break the antenna rules, [detailed_route_num_drvs] router violations."
-  }
+  ::route_antennas $route_arguments
 } else {
   ::note "routing: repair changed nothing, no net rerouted"
 }
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# RESULTS
-write_db $output_dir/6_final.odb
-write_sdc -no_timestamp $output_dir/6_final.sdc
-write_verilog -remove_cells [find_physical_only_masters] $output_dir/6_final.v
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $output_dir/6_final.def
-
-# FINAL TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output_dir/6_final.spef
-::read_parasitics $output_dir/6_final.spef
-::timing_note final
-::note "runtime: [expr {[clock seconds] - $start_time}] s"
-close $log
+source [file join [file dirname [info script]] route_finish.tcl]

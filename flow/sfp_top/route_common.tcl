@@ -1,0 +1,66 @@
+# Shared by the route repair and the route mend: the stage log, the
+# parasitics of each corner, the timing reports and the detailed router.
+proc ::note {text} {
+  puts "REPAIR: $text"
+  puts $::log $text
+  flush $::log
+}
+
+proc ::read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# TIMING COMMANDS
+proc ::slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc ::timing_note {stage} {
+  ::note "$stage: setup at slow [::slack -path_delay max -corner slow] ps,\
+    at fast [::slack -path_delay max -corner fast] ps,\
+    hold at fast [::slack -path_delay min -corner fast] ps, at slow [::slack -path_delay min -corner slow] ps"
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+      > $::reports_dir/repair_${stage}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+      > $::reports_dir/repair_${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports_dir/repair_${stage}_electrical.rpt
+}
+
+# ROUTER
+proc ::route_arguments {} {
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    return $::env(DETAILED_ROUTE_ARGS)
+  }
+  set route_arguments {}
+  append_env_var route_arguments dbProcessNode -db_process_node 1
+  append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_arguments OR_SEED -or_seed 1
+  append_env_var route_arguments OR_K -or_k 1
+  append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_arguments -verbose 1
+  return $route_arguments
+}
+
+proc ::route_antennas {route_arguments} {
+  set reports_dir $::reports_dir
+  set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
+  if {$antenna_nets > 0 && [repair_antennas]} {
+    detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
+    set antenna_nets [check_antennas -report_file $reports_dir/repair_antennas.log]
+    ::note "routing: antennas repaired, [detailed_route_num_drvs] router violations"
+  }
+  if {$antenna_nets > 0 || [detailed_route_num_drvs] > 0} {
+    utl::error FLW 964 "$antenna_nets nets break the antenna rules, [detailed_route_num_drvs] router violations."
+  }
+}

@@ -1,0 +1,120 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# SESSION
+# A route repair or top ECO whose router ended with violations leaves
+# 6_route_failed.odb and the router's report. This stage clears the wires
+# of every net and cell that the report names and routes again in a
+# session of its own, where the router starts from the wires it kept; a
+# second router run in the repair's own session ended on 1,950 violations
+# that no iteration moved (repair_r20). Then the repair's last steps run.
+set output_dir $::env(REPAIR_OUTPUT_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set log [open $output_dir/repair.log a]
+set start_time [clock seconds]
+source [file join [file dirname [info script]] route_common.tcl]
+
+read_db $output_dir/6_route_failed.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+set ::clock_tree_built 1
+set ::env(SCAN_EN_TIMED) 1
+read_sdc $::env(REPAIR_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# NETS IN THE REPORT
+# Each violation lists its sources as net:NAME, inst:NAME or a pin or
+# obstruction; a cell's signal nets count as named, and so do the signal
+# nets of every cell within 1 um of a violation.
+set report $reports_dir/repair_route_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 970 "No router report $report."
+}
+set stream [open $report]
+set violations 0
+set names {}
+set boxes {}
+while {[gets $stream line] >= 0} {
+  if {[string match "*violation type:*" $line]} {
+    incr violations
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [split [string trim $sources]] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set names [$net getName] $net
+      }
+    } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set names [$net getName] $net
+        }
+      }
+    }
+  }
+}
+close $stream
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < ($x0 - 1.0) * $dbu || [$box xMin] > ($x1 + 1.0) * $dbu
+        || [$box yMax] < ($y0 - 1.0) * $dbu || [$box yMin] > ($y1 + 1.0) * $dbu} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set names [$net getName] $net
+      }
+    }
+  }
+}
+if {!$violations || ![dict size $names]} {
+  utl::error FLW 971 "The router report names $violations violations and [dict size $names] nets."
+}
+set cleared 0
+foreach net [dict values $names] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+::note "mend: $violations violations in the router's report, wires of $cleared nets cleared:\
+  [lsort [dict keys $names]]"
+
+# ROUTING
+set route_arguments [::route_arguments]
+detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
+set violations [detailed_route_num_drvs]
+::note "mend: $cleared nets routed again, $violations router violations"
+if {$violations > 0} {
+  write_db $output_dir/6_route_failed.odb
+  utl::error FLW 963 "Detailed routing left $violations violations."
+}
+::route_antennas $route_arguments
+
+source [file join [file dirname [info script]] route_finish.tcl]
