@@ -447,11 +447,11 @@ point the target at another build of the same files.
 
 * The three SPEF files of a level are the same extraction, because the kit
   has one set of RC rules for every corner.
-* The lane's views are those the top was closed against. Their session
-  extracts the lane but never reads the extraction into the timer, so they
-  carry no wire parasitics. On the routed frozen lane their slow clock tree
-  path reads 162.1 to 277.2 ps, against 208.5 to 314.8 ps with the route's
-  SPEF read.
+* The lane's views are those that the top ECO repairs against and its
+  sign-off reads. Each corner's session reads the ECO'd lane's routed SPEF, so
+  the views carry the lane's wires: the slow clock-to-output of
+  ``drn_valid`` reads 461 ps, against 394 ps in the views written without
+  them (``eco_11``).
 
 Timing views of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,14 +521,18 @@ or comes from the run named.
   with 24 checks passed. It keeps +0.1 ps of setup at SS and +2.2 ps of
   hold at FF in functional mode, its crossings pass once the entries hold
   in shift mode, and it misses four items: ``scan_en`` into ``u_vox_load.wr_data[187]`` misses hold by
-  11.5 ps at FF in shift, since the flow's repair never sees ``scan_en``;
+  11.5 ps at FF in shift, since that repair never saw ``scan_en``;
   one pass-through port net reads 390.1 ps of slew; port skew reads
-  55.1 ps against 47.15 ps; and the IR tool row. Flat timing with
+  55.1 ps against 47.15 ps at the head of chain 19, which that repair's
+  port-register set left out; and the IR tool row. Flat timing with
   ``lane_15`` reads -0.2 ps of functional setup at SS and the same
-  ``scan_en`` hold miss in shift (-11.3 ps at FF).
-* The ECO'd top of the present RTL (``eco_top_07``) has no sign-off run
-  yet; ``eco_top_05``, on the RTL before the mends, was SIGNOFF OPEN on
-  the IR row alone.
+  ``scan_en`` hold miss in shift (-11.3 ps at FF). The route repair now
+  takes both causes (3163500); the closed top has not been built with it.
+* The ECO'd top of the present RTL has no sign-off run. Its ECO
+  (``eco_top_08``, on ``repair_r19`` with the changed repair) had not
+  finished routing; ``eco_top_05``, on the RTL before the mends, was
+  SIGNOFF OPEN on the IR row alone. No hand-off has been built from the
+  present RTL.
 * Top IR drop: sign-off's analysis puts each lane's power on one row and
   reads 3.00% VDD and 4.49% VSS, a fault of the analysis listed in
   ``signoff/pending``; the own check with the lane load in place reads
@@ -537,11 +541,12 @@ or comes from the run named.
 * The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
   kept for the ECO (``lane_15``); the ECO'd lane keeps +30.6 ps into the
   accumulators after routing (``eco_11``).
-* The lane's timing views carry no wire parasitics. Their session extracts
-  the lane but never reads the extraction into the timer (49,209
-  unannotated drivers on ``lane_15``), and the top was closed against
-  them. Flat timing, with both levels' extracted parasitics, covers the
-  boundary.
+* The lane's views that the closed top is built against carry no wire
+  parasitics. Their session extracts the lane but never reads the
+  extraction into the timer (49,209 unannotated drivers on ``lane_15``).
+  Flat timing, with both levels' extracted parasitics, covers the
+  boundary. The ECO'd lane's views, which the top ECO, its sign-off and
+  the hand-off read, are timed on the lane's routed extraction.
 * ``scan_en`` into the top's ``pclk`` chain is not timed (section Port
   budgets).
 * The pass-through link between two projectors has not been timed at chip

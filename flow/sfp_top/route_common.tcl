@@ -64,3 +64,15 @@ proc ::route_antennas {route_arguments} {
     utl::error FLW 964 "$antenna_nets nets break the antenna rules, [detailed_route_num_drvs] router violations."
   }
 }
+
+# A router that ends with violations leaves its database for
+# route_mend.tcl, which routes it again in a session of its own.
+proc ::route_nets {route_arguments what} {
+  detailed_route -output_drc $::reports_dir/repair_route_drc.rpt {*}$route_arguments
+  set violations [detailed_route_num_drvs]
+  ::note "$what, $violations router violations"
+  if {$violations > 0} {
+    write_db $::output_dir/6_route_failed.odb
+    utl::error FLW 963 "Detailed routing left $violations violations."
+  }
+}

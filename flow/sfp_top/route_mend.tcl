@@ -108,13 +108,7 @@ foreach net [dict values $names] {
 
 # ROUTING
 set route_arguments [::route_arguments]
-detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
-set violations [detailed_route_num_drvs]
-::note "mend: $cleared nets routed again, $violations router violations"
-if {$violations > 0} {
-  write_db $output_dir/6_route_failed.odb
-  utl::error FLW 963 "Detailed routing left $violations violations."
-}
+::route_nets $route_arguments "mend: $cleared nets routed again"
 ::route_antennas $route_arguments
 
 source [file join [file dirname [info script]] route_finish.tcl]

@@ -801,14 +801,7 @@ if {$changed} {
   ::note "routing: wires of $cleared nets cleared for the detailed router"
 
   set route_arguments [::route_arguments]
-  detailed_route -output_drc $reports_dir/repair_route_drc.rpt {*}$route_arguments
-  set violations [detailed_route_num_drvs]
-  ::note "routing: $cleared nets routed, [llength $touched_nets] of them on new guides, $violations router violations"
-  # route_mend.tcl routes a failed database again in a session of its own.
-  if {$violations > 0} {
-    write_db $output_dir/6_route_failed.odb
-    utl::error FLW 963 "Detailed routing left $violations violations."
-  }
+  ::route_nets $route_arguments "routing: $cleared nets routed, [llength $touched_nets] of them on new guides"
   ::route_antennas $route_arguments
 } else {
   ::note "routing: repair changed nothing, no net rerouted"
