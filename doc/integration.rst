@@ -529,8 +529,10 @@ or comes from the run named.
   ``scan_en`` hold miss in shift (-11.3 ps at FF). The route repair now
   takes both causes (3163500); the closed top has not been built with it.
 * The ECO'd top of the present RTL has no sign-off run. Its ECO
-  (``eco_top_08``, on ``repair_r19`` with the changed repair) had not
-  finished routing; ``eco_top_05``, on the RTL before the mends, was
+  (``eco_top_08``, on ``repair_r19`` with the changed repair) is not
+  routed: its router ended on two shorts between pass-through port nets
+  at the north edge, and the route mend stopped on a pin without an
+  access point. ``eco_top_05``, on the RTL before the mends, was
   SIGNOFF OPEN on the IR row alone. No hand-off has been built from the
   present RTL.
 * Top IR drop: sign-off's analysis puts each lane's power on one row and

@@ -79,4 +79,4 @@ top_18,sfp_top,GDS (relayout of the RTL mends),370.224x264.33,-11.0,-31.0,-6.4,0
 repair_r19,sfp_top,route repair and sign-off (relayout of the RTL mends),370.224x264.33,0.1,0.0,2.2,0,0,12322.3,73813,15.8,,"route repair on top_18, 12 threads, 17:18 to 18:40: repaired estimate +15.7 ps setup SS, +12.0 ps hold FF; router 0 violations at its 28th iteration (26542, 3242, 2160, 150, 54, ...); final -9.2 ps SS, vt_swap 11 cells -1.9 ps, hold +2.0 ps FF (flow's extraction); signoff run signoff/sfp_top.toml -j 4 --record (from 18:42, beside the top ECO): setup func +0.1 ps SS, hold func +2.2 ps FF; FAIL slack hold/shift -11.5 ps FF (scan_en to u_vox_load.wr_data[187] SE, 1 endpoint), electrical 1 slew pin 390.1 ps SS (_117766_/A1, pt_in_data[68] port-buffer net), clocks port skew 55.1 ps (2 registers), crossings in shift (mended in the configuration at 48a326c: --only crossings 9 of 9); IR tool row 3.00% VDD / 4.49% VSS (retried); bench, equiv, rtl, gatesim, mutants, DRC (0 judged markers), LVS, routing, placement, grid, power (225.56 mW), macros, goals pass; SIGNOFF FAIL, 24 passed, 90,920 placed, 73.6%; targets met (SLVT 15.8%); scan shift PASS 24 chains; ir-spread 0.97% VDD / 1.01% VSS PASS; flat timing with lane_15 FAIL: func SS setup -0.2 ps, shift hold -6.0 ps SS / -11.3 ps FF, func FF hold +2.4 ps"
 eco_top_07,sfp_top,ECO (relayout of the RTL mends; not finished),370.224x264.33,,,,,,,,,,"top ECO on repair_r19 with eco_11's views, 12 threads from 18:41: repaired estimate +16.0 ps setup SS, +12.0 ps hold FF; router at 6 violations at its 48th iteration at 20:50 (26339, 3346, 2361, 233, 86, 79, ...); not signed off"
 repair_r20,sfp_top,route repair (scan_en hold and chain heads; failed in routing),370.224x264.33,,,,,,,,,,"route repair on top_18 at 3163500's changes with the wires of all but 4,033 nets kept, 12 threads, 21:13 to 23:09: before repair hold -15.4 ps at FF with scan_en timed; clock plan put a delay buffer in front of the head of chain 19 (-55.3 ps), earliest -37.3 ps, latest 47.1 ps; repaired estimate +15.7 ps setup SS, +12.0 ps hold FF; router 17,045 and 1,950 violations, then DRT-1231 at u_fp_gen.index_hold[2].j[1]/SI in its third iteration; all wires cleared and routed again in the same session: 1,950 violations after 64 iterations (FLW-0963); no database"
-eco_top_08,sfp_top,ECO (scan_en hold and chain heads; not finished),370.224x264.33,,,,,,,,,,"top ECO on repair_r19 at 3163500 against eco_11's views written from its routed SPEF, 12 threads from 23:12: before repair hold -10.8 ps at FF with scan_en timed, earliest port register -55.2 ps (head of chain 19, delay buffer added), estimate earliest -35.9 ps, latest 46.6 ps; repaired estimate +6.5 ps setup SS (s_axis_vox_tvalid to u_vox_load.u_skid_gate.icg), +12.0 ps hold FF; router 26303, 3318, 2064, 162, 70, ... 2 from its 43rd iteration, 2 in its 60th (36 min long) when recorded; not signed off"
+eco_top_08,sfp_top,ECO and route mend (scan_en hold and chain heads; not routed),370.224x264.33,,,,,2,,,,,"top ECO on repair_r19 at 3163500 against eco_11's views written from its routed SPEF, 12 threads from 23:12: before repair hold -10.8 ps at FF with scan_en timed, earliest port register -55.2 ps (head of chain 19, delay buffer added), estimate earliest -35.9 ps, latest 46.6 ps; repaired estimate +6.5 ps setup SS (s_axis_vox_tvalid to u_vox_load.u_skid_gate.icg), +12.0 ps hold FF; router 26303, 3318, 2064, 162, 70, ... 2 from its 43rd iteration, ended after its 60th at 02:56 on 2 shorts between pt_in_data nets at (272, 263.4) um, M2 and M4 (FLW-0963); route mend 02:57 to 04:08 on 6_route_failed.odb: 4 nets cleared, 740 and 740 violations, then DRT-1231 at u_fp_gen.index_hold[2].j[1]/SI in its third iteration; not routed, not signed off"

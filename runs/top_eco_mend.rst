@@ -73,11 +73,33 @@ against the ECO'd lane's views with the lane's wires::
 The repaired setup estimate stops at +6.5 ps on the clock-gate enable
 ``s_axis_vox_tvalid`` to ``u_vox_load.u_skid_gate.icg``. The router read
 26,303, 3,318, 2,064, 162, 70 violations in its first five iterations,
-9 to 11 from the 16th to the 26th, 2 from the 43rd on, and stood at 2
-(one short each on two layers) in its 60th iteration, the first of the
-router's last passes over the tiles that keep violations, 36 minutes
-long, when this record was written. ``eco_top_07`` had stood at 6 in its
-48th iteration in the same way.
+9 to 11 from the 16th to the 26th and 2 from the 43rd on, and ended after
+its 60th iteration at 02:56 with two shorts between pass-through port
+nets beside the north edge over lane 2, where ``repair_r16`` had ended
+the same way::
+
+    violation type: Short
+        srcs: net:pt_in_data[124] net:pt_in_data[111]
+        bbox = (271.8670, 263.3580) - (272.0750, 263.3760) on Layer M2
+    violation type: Short
+        srcs: net:pt_in_data[1] net:pt_in_data[112]
+        bbox = (271.8130, 263.3760) - (272.1170, 263.4000) on Layer M4
+    [ERROR FLW-0963] Detailed routing left 2 violations.
+
+``eco_top_07`` had stood at 6 in its 48th iteration in the same way.
+
+The route mend then ran on the failed database (02:57 to 04:08). It
+cleared the wires of the four nets, with no cell within 1 um of the
+shorts, and the router, starting from the kept wires in its own session,
+read 740 violations after each of its first two iterations and stopped in
+the third on the pin that stopped ``repair_r20``::
+
+    REPAIR: mend: 2 violations in the router's report, wires of 4 nets cleared: {pt_in_data[111]} {pt_in_data[112]} {pt_in_data[124]} {pt_in_data[1]}
+    [ERROR DRT-1231] Pin u_fp_gen.index_hold\[2\].j\[1\]$_DFF_P_/SI does not have access point
+
+So the ECO'd top of the present RTL is not routed. Both routers that kept
+wires stopped at this one pin, and both full routes of the ECO ended on
+shorts between port nets at the north edge.
 
 Before and after
 ----------------
@@ -95,11 +117,14 @@ setup, func SS              +0.1 ps             +6.5 ps
 Not checked
 -----------
 
-* No sign-off of a top built with these changes: ``repair_r20`` ended in
-  routing and ``eco_top_08`` had not finished routing.
-* ``route_mend.tcl`` has not run on a failed database. Its parsing of the
-  router's report was tried on a report of ``top_18`` (10 violations, 62
-  nets named or beside them).
+* No top built with these changes is routed or signed off:
+  ``repair_r20`` ended in routing and ``eco_top_08`` in its route mend.
+* The route mend has not routed a failed database clean. Its parsing of
+  the router's report was tried on a report of ``top_18`` (10 violations,
+  62 nets named or beside them) and on ``eco_top_08`` (2 violations, 4
+  nets).
+* Why ``u_fp_gen.index_hold[2].j[1]/SI`` loses its access point whenever
+  the router keeps wires was not found.
 * The port-net slew miss of ``repair_r19`` has no change of its own. The
   ECO's repair read ``_117766_/A1`` at 390.1 ps on the closed top's
   extraction and left no slew pin in its estimate; no routed figure

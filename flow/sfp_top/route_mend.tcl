@@ -8,6 +8,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # session of its own, where the router starts from the wires it kept; a
 # second router run in the repair's own session ended on 1,950 violations
 # that no iteration moved (repair_r20). Then the repair's last steps run.
+# On eco_top_08 this router, too, stopped on DRT-1231 in its third
+# iteration, at u_fp_gen.index_hold[2].j[1]/SI, the pin that stopped
+# repair_r20's router with kept wires.
 set output_dir $::env(REPAIR_OUTPUT_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set log [open $output_dir/repair.log a]
