@@ -53,6 +53,23 @@ est::set_parasitics_src placement
 # LEGALIZATION COMMAND
 # Only the given cells move. Every other placed cell is locked while the
 # detailed placer runs, and placed again after it.
+# No new cell goes into the top four rows of the channel head east of lane
+# 2 (8 um wide). The pass-through nets whose pins stand over lane 2's east
+# end drop to M2 and M4 there, and the routers that ended with violations
+# ended on shorts between those nets at lane 2's north-east corner
+# (repair_r16 at 272.0 264.3 um, eco_top_08 at 272.0 263.4 um); on
+# eco_top_08 two new port buffers stood in the top row there.
+proc ::corner_keepout {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lane [[$block findInst u_lane2] getBBox]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set rows [expr {4 * [$site getHeight]}]
+  return [odb::dbBlockage_create $block [$lane xMax] [expr {[$core yMax] - $rows}] \
+    [expr {[$lane xMax] + 8 * $dbu}] [$core yMax]]
+}
+
 proc ::legalize {cells} {
   foreach inst $cells {
     set movable([$inst getId]) 1
@@ -65,7 +82,9 @@ proc ::legalize {cells} {
       set locked_at([$inst getId]) [$inst getLocation]
     }
   }
+  set keepout [::corner_keepout]
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  odb::dbBlockage_destroy $keepout
   set moved 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
