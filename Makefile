@@ -164,10 +164,17 @@ top_repair_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 route_repair_scripts = flow/sfp_top/route_repair.tcl flow/sfp_top/route_common.tcl \
   flow/sfp_top/route_finish.tcl flow/sfp_top/route_mend.tcl flow/sfp_top/vt_swap.tcl
 # A router that ends with violations leaves 6_route_failed.odb, which
-# route_mend.tcl routes again in a session of its own.
+# route_mend.tcl routes again in a session of its own. A mend that stops on
+# a pin without an access point (DRT-1231) runs again, at most three times,
+# with that pin's net cleared too.
 route_mend = { test -f $(2)/results/6_route_failed.odb && \
-  $(1) run REPAIR_OUTPUT_DIR=$(2)/results REPAIR_SDC=$(3) \
-    RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_mend.tcl RUN_LOG_NAME_STEM=mend; }
+  for attempt in 1 2 3; do \
+    $(1) run REPAIR_OUTPUT_DIR=$(2)/results REPAIR_SDC=$(3) \
+      RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_mend.tcl RUN_LOG_NAME_STEM=mend_$$attempt && exit 0; \
+    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/logs/mend_$$attempt.log); \
+    test -n "$$pins" || break; \
+    echo "$$pins" >> $(2)/results/mend_pins.txt; \
+  done; false; }
 build/sfp_top/repair.done: build/sfp_top/final.done $(route_repair_scripts) \
   flow/sfp_top/func.sdc flow/sfp_top/global_route.tcl flow/sfp_top/clock.tcl
 	rm -rf $(top_repair)

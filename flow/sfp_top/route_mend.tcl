@@ -8,9 +8,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # session of its own, where the router starts from the wires it kept; a
 # second router run in the repair's own session ended on 1,950 violations
 # that no iteration moved (repair_r20). Then the repair's last steps run.
-# On eco_top_08 this router, too, stopped on DRT-1231 in its third
-# iteration, at u_fp_gen.index_hold[2].j[1]/SI, the pin that stopped
-# repair_r20's router with kept wires.
 set output_dir $::env(REPAIR_OUTPUT_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set log [open $output_dir/repair.log a]
@@ -99,19 +96,51 @@ foreach inst [$block getInsts] {
 if {!$violations || ![dict size $names]} {
   utl::error FLW 971 "The router report names $violations violations and [dict size $names] nets."
 }
-set cleared 0
-foreach net [dict values $names] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
+
+# AS IT STANDS
+# With ROUTE_MEND_AS_IS = 1 nothing is routed: the failed database is
+# finished as the router left it, so that sign-off can measure it. Its
+# router violations stay, and sign-off's routing and DRC checks judge them.
+set as_is [env_var_equals ROUTE_MEND_AS_IS 1]
+if {$as_is} {
+  ::note "mend: the failed database finished as it stands, $violations router violations kept"
 }
-::note "mend: $violations violations in the router's report, wires of $cleared nets cleared:\
-  [lsort [dict keys $names]]"
+
+# PINS WITHOUT ACCESS
+# A router that keeps wires can stop on DRT-1231 at a pin of a net that
+# it never cleared (repair_r20 and eco_top_08's mend, at
+# u_fp_gen.index_hold[2].j[1]/SI). The mend recipe adds each such pin to
+# mend_pins.txt and runs the mend again, which clears that pin's net too.
+set pins_file $output_dir/mend_pins.txt
+if {!$as_is && [file exists $pins_file]} {
+  set stream [open $pins_file]
+  foreach pin [split [string trim [read $stream]] \n] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 973 "No cell for the pin $pin in $pins_file."
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    dict set names [$net getName] $net
+    ::note "mend: $pin had no access point, its net [$net getName] cleared"
+  }
+  close $stream
+}
 
 # ROUTING
-set route_arguments [::route_arguments]
-::route_nets $route_arguments "mend: $cleared nets routed again"
-::route_antennas $route_arguments
+if {!$as_is} {
+  set cleared 0
+  foreach net [dict values $names] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  ::note "mend: $violations violations in the router's report, wires of $cleared nets cleared:\
+    [lsort [dict keys $names]]"
+  set route_arguments [::route_arguments]
+  ::route_nets $route_arguments "mend: $cleared nets routed again"
+  ::route_antennas $route_arguments
+}
 
 source [file join [file dirname [info script]] route_finish.tcl]
