@@ -361,11 +361,20 @@ extraction. In order:
   by load position, 32 loads a buffer;
 * repair of slew and capacitance, setup repair to 15 ps and hold repair to
   12 ps past zero, without buffer removal;
-* legalization of the new and resized cells only, global route of the
-  changed nets, detailed route of every net from no wires, fill,
-  extraction and the final timing;
+* legalization of the new and resized cells only, with no new cell in
+  the top four rows of the channel head east of lane 2 (8 um wide), where
+  the pass-through nets from the pins over lane 2's east end drop to M2
+  and M4; global route of the changed nets, detailed route of every net
+  from no wires, fill, extraction and the final timing;
 * ``vt_swap.tcl`` then moves the cells of paths under 5 ps at SS one
   threshold step faster, with a hold guard.
+
+A router that ends with violations leaves its database, and
+``route_mend.tcl`` routes it again in a session of its own, with the wires
+of the nets that the router's report names, and of the cells within 1 um
+of each violation, cleared. The router keeps every other wire. A mend
+that stops on a pin without an access point (DRT-1231) runs again with
+that pin's net cleared too, at most three times.
 
 The top ECO runs the same stage on its ECO'd database. In ``make signoff``
 at c52ae5e both route to 0 violations and pass every sign-off check but
