@@ -1,0 +1,97 @@
+Top ECO with the corner keep-out
+================================
+
+The ECO'd top of the mended RTL had no routed database: ``eco_top_08``
+and, before it, ``repair_r16`` ended their routers on shorts between
+pass-through port nets at lane 2's north-east corner. This run
+(``eco_top_09``) is the top ECO on ``repair_r19`` with two changes to the
+route stages; it is finished as its router left it, so that sign-off
+measures it.
+
+Cause and fix
+-------------
+
+* Corner. On ``eco_top_08`` two of the ECO's new port buffers
+  (``port_buffer_29`` and ``port_buffer_30``, ``BUFx6f``) were legalized
+  into the top row at the head of the channel east of lane 2, where the
+  pass-through nets from the pins over lane 2's east end (x 268 to
+  272 um) drop to M2 and M4. Legalization now holds a placement blockage
+  of four rows by 8 um over that corner while new cells move (2fa8402).
+* Pin without an access point. The route mend stopped on DRT-1231 at
+  ``u_fp_gen.index_hold[2].j[1]/SI`` as ``repair_r20`` had. The mend now
+  reads each such pin from its log, clears that pin's net too and runs
+  again, at most three times; ``ROUTE_MEND_AS_IS = 1`` finishes a failed
+  database without routing (0d452ff).
+
+eco_top_09
+----------
+
+The top ECO on ``repair_r19`` at 2fa8402 (12 threads, 05:12 to 09:46),
+against ``eco_11``'s views written from its routed SPEF. Its repair is
+that of ``eco_top_08`` to the figure::
+
+    REPAIR: repair: 80 cells added, 4 resized, 378 rewired, 11 removed
+    REPAIR: repaired: setup at slow 6.5 ps, at fast 76.6 ps, hold at fast 12.0 ps, at slow 24.7 ps
+
+The keep-out held the new cells out of the corner, and the router still
+ended there. It read 26,200, 3,552, 2,189, 220, 107 violations in its
+first five iterations, 5 from about 06:50, 3 from about 07:35, and ended
+at 09:46 (4 h 24 min of detailed routing, the last iteration 52 min) on
+three shorts between pass-through port nets at the corner, on M2 inside
+the core and on M4 and M6 above it::
+
+    violation type: Short
+        srcs: net:pt_in_data[271] net:pt_in_data[139]
+        bbox = (271.5070, 263.7000) - (272.0750, 263.7180) on Layer M2
+    violation type: Short
+        srcs: net:pt_in_data[104] net:pt_in_data[235]
+        bbox = (271.8130, 264.1440) - (272.1170, 264.1680) on Layer M4
+    violation type: Short
+        srcs: net:pt_in_data[107] net:pt_in_data[103]
+        bbox = (272.0530, 264.1280) - (272.1470, 264.1600) on Layer M6
+    [ERROR FLW-0963] Detailed routing left 3 violations.
+
+So the corner is crowded by the port nets themselves, not by new cells:
+the lane's abstract obstructs M1 to M5 only up to 0.517 um under its top
+edge and 0.216 um inside its east edge, and the nets from the pins over
+lane 2's east end run in that strip and above the core's edge to the
+channel. Every full route of a top since ``repair_r9`` that ended with
+violations ended at this corner; ``repair_r17`` and ``repair_r19``
+cleared it in their 14th and 28th iterations.
+
+The route mend started on the failed database with the known pin's net
+(``net27170``) and the six port nets cleared, and was stopped after two
+minutes, before its router ran, since its router would have needed about
+25 GB beside the closed top's route repair that ran at the same time.
+The failed database was then finished as it stands (``ROUTE_MEND_AS_IS``,
+145 s), ``vt_swap.tcl`` swapped one cell, and the GDS was written::
+
+    REPAIR: mend: the failed database finished as it stands, 3 router violations kept
+    REPAIR: final: setup at slow 14.9 ps, at fast 61.9 ps, hold at fast 8.2 ps, at slow 16.3 ps
+
+Sign-off
+--------
+
+``signoff run signoff/sfp_top_eco.toml -j 6 --record``, from 09:54. The
+checks that had ended by 10:55: routing and LVS fail on the three shorts,
+the IR tool row reads 3.02% VDD and 4.52% VSS as before (retried), and
+every other check passes, among them slack, electrical, clocks,
+crossings, frozen, equivalence, bench and gate simulation. From the
+slack check's tables::
+
+    func  SS  worst max 0.009000  worst min 0.022497
+    func  FF  worst max 0.070538  worst min 0.010371
+    shift FF  worst max 0.834335  worst min 0.010371
+
+DRC and mutants were still running.
+
+Not checked
+-----------
+
+* No mend of a failed top has run to its end, so whether the mend with
+  the known pin's net cleared routes the three shorts away is not known.
+* The three shorts are not repaired, and no routing blockage over the
+  strip along lane 2's north edge was tried; such a blockage needs a full
+  global route of the top, not the incremental one of the route repair.
+* The closed top's route repair with the keep-out (``repair_r21``) is in
+  its own record line in the run table.
