@@ -140,7 +140,7 @@ figure                                share    VDD, VSS       run
 ====================================  =======  =============  ================
 lane, sign-off                        1.0%     0.67%, 0.63%   ``lane_13``
 top, sign-off (lane load on one row)  1.5%     3.00%, 4.49%   ``repair_r17``
-ECO'd top, sign-off (same)            1.5%     3.02%, 4.52%   ``eco_top_05``
+ECO'd top, sign-off (same)            1.5%     3.02%, 4.52%   ``eco_top_09``
 top, lane load in place               1.5%     0.97%, 0.99%   ``repair_r17``
 ECO'd top, lane load in place         1.5%     0.97%, 0.99%   ``eco_top_05``
 ====================================  =======  =============  ================
@@ -344,11 +344,11 @@ of which lane memories     28.2         ``lane_11``
 ECO'd lane                 39.25        ``eco_09``
 projector, with four       226.32       ``repair_r17``
 lanes
-ECO'd projector            227.35       ``eco_top_05``
-eight ECO'd projectors     1,819        8 x ``eco_top_05``
+ECO'd projector            226.58       ``eco_top_09``
+eight ECO'd projectors     1,813        8 x ``eco_top_09``
 =========================  ===========  ===========================
 
-At 0.7 V an ECO'd projector draws 325 mA and eight draw 2.60 A, which the
+At 0.7 V an ECO'd projector draws 324 mA and eight draw 2.59 A, which the
 chip grid delivers through 495 feed points a net for each projector. The workload's
 activity comes from a run without cell delays, so glitch power is left out.
 
@@ -527,14 +527,20 @@ or comes from the run named.
   port-register set left out; and the IR tool row. Flat timing with
   ``lane_15`` reads -0.2 ps of functional setup at SS and the same
   ``scan_en`` hold miss in shift (-11.3 ps at FF). The route repair now
-  takes both causes (3163500); the closed top has not been built with it.
-* The ECO'd top of the present RTL has no sign-off run. Its ECO
-  (``eco_top_08``, on ``repair_r19`` with the changed repair) is not
-  routed: its router ended on two shorts between pass-through port nets
-  at the north edge, and the route mend stopped on a pin without an
-  access point. ``eco_top_05``, on the RTL before the mends, was
-  SIGNOFF OPEN on the IR row alone. No hand-off has been built from the
-  present RTL.
+  takes both causes (3163500), and the ECO'd top built with it reads
+  +10.4 ps and 46.2 ps (``eco_top_09``); the closed top has not been
+  rebuilt with it (``repair_r20`` ended in routing, ``repair_r21`` was
+  stopped).
+* The ECO'd top of the present RTL (``eco_top_09``, on ``repair_r19``
+  with the changed repair) gives SIGNOFF FAIL with 27 checks passed. Its
+  router ended on three shorts between pass-through port nets at lane
+  2's north-east corner (M2, M4 and M6 at x 271.8 to 272.1 um), and the
+  database was finished as it stands: routing and LVS fail on those
+  shorts, and the IR tool row stands. Everything else passes: setup
+  +9.0 ps at SS, hold +10.4 ps at FF in both modes (``scan_en``
+  included), port skew 46.2 ps against 47.15 ps, DRC. Its views and
+  hand-off carry the shorts; the block is not fit to integrate until the
+  corner is routed clean.
 * Top IR drop: sign-off's analysis puts each lane's power on one row and
   reads 3.00% VDD and 4.49% VSS, a fault of the analysis listed in
   ``signoff/pending``; the own check with the lane load in place reads

@@ -80,4 +80,5 @@ repair_r19,sfp_top,route repair and sign-off (relayout of the RTL mends),370.224
 eco_top_07,sfp_top,ECO (relayout of the RTL mends; not finished),370.224x264.33,,,,,,,,,,"top ECO on repair_r19 with eco_11's views, 12 threads from 18:41: repaired estimate +16.0 ps setup SS, +12.0 ps hold FF; router at 6 violations at its 48th iteration at 20:50 (26339, 3346, 2361, 233, 86, 79, ...); not signed off"
 repair_r20,sfp_top,route repair (scan_en hold and chain heads; failed in routing),370.224x264.33,,,,,,,,,,"route repair on top_18 at 3163500's changes with the wires of all but 4,033 nets kept, 12 threads, 21:13 to 23:09: before repair hold -15.4 ps at FF with scan_en timed; clock plan put a delay buffer in front of the head of chain 19 (-55.3 ps), earliest -37.3 ps, latest 47.1 ps; repaired estimate +15.7 ps setup SS, +12.0 ps hold FF; router 17,045 and 1,950 violations, then DRT-1231 at u_fp_gen.index_hold[2].j[1]/SI in its third iteration; all wires cleared and routed again in the same session: 1,950 violations after 64 iterations (FLW-0963); no database"
 eco_top_08,sfp_top,ECO and route mend (scan_en hold and chain heads; not routed),370.224x264.33,,,,,2,,,,,"top ECO on repair_r19 at 3163500 against eco_11's views written from its routed SPEF, 12 threads from 23:12: before repair hold -10.8 ps at FF with scan_en timed, earliest port register -55.2 ps (head of chain 19, delay buffer added), estimate earliest -35.9 ps, latest 46.6 ps; repaired estimate +6.5 ps setup SS (s_axis_vox_tvalid to u_vox_load.u_skid_gate.icg), +12.0 ps hold FF; router 26303, 3318, 2064, 162, 70, ... 2 from its 43rd iteration, ended after its 60th at 02:56 on 2 shorts between pt_in_data nets at (272, 263.4) um, M2 and M4 (FLW-0963); route mend 02:57 to 04:08 on 6_route_failed.odb: 4 nets cleared, 740 and 740 violations, then DRT-1231 at u_fp_gen.index_hold[2].j[1]/SI in its third iteration; not routed, not signed off"
+eco_top_09,sfp_top,ECO with the corner keep-out (finished with router violations),370.224x264.33,9.0,,10.4,,3,12331,73813,,,"top ECO on repair_r19 at 2fa8402 against eco_11's views written from its routed SPEF, 12 threads, 05:12 to 09:46: repaired estimate +6.5 ps setup SS, +12.0 ps hold FF (as eco_top_08); router 26200, 3552, 2189, 220, 107, ... 5 from about 06:50, 3 from about 07:35, ended at 09:46 on 3 shorts between pt_in_data nets at lane 2's north-east corner (M2 271.8 263.7, M4 271.8 264.2, M6 272.1 264.1 um; FLW-0963); route mend with net27170 and the 6 port nets cleared stopped by hand after 2 min; finished as it stands at 0d452ff (ROUTE_MEND_AS_IS, 145 s), vt_swap 1 cell, GDS; signoff run signoff/sfp_top_eco.toml -j 6 --record 09:54 to 11:10: SIGNOFF FAIL, 27 passed, routing and LVS fail on the 3 shorts, IR tool row 3.02% VDD / 4.52% VSS (retried); setup func +9.0 ps SS, hold func +10.4 ps FF, shift hold +10.4 ps FF, port skew 46.2 ps SS, DRC pass, power 226.58 mW; targets met; scan shift PASS 24 chains; stand-alone SDC read back at all 1683 ports in both modes"
 repair_r21,sfp_top,route repair (corner keep-out; stopped),370.224x264.33,,,,,,,,,,"route repair on top_18 at 0d452ff, 8 threads (ROUTE_REPAIR_CORES=8), beside eco_top_09's router, 08:45 to 10:05: repaired estimate +15.7 ps setup SS, +12.0 ps hold FF (as repair_r20); router 26213 violations after its first iteration, stopped by hand in its second at 10:05 so that eco_top_09's sign-off had the machine; no database"

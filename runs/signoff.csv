@@ -40,16 +40,16 @@ sfp_top,synth_cells,73813
 sfp_top,timed_endpoints,67943
 sfp_top,wire_length_um,879434
 sfp_top_eco,bench_lane_tokens_per_kcycle,2972
-sfp_top_eco,cell_area_um2,12542.3
+sfp_top_eco,cell_area_um2,12331.1
 sfp_top_eco,core_area_um2,97461.5
 sfp_top_eco,die_area_um2,97861.3
 sfp_top_eco,excepted_endpoints,1336
 sfp_top_eco,exceptions,16
-sfp_top_eco,hold_slack_ns,0.011207
+sfp_top_eco,hold_slack_ns,0.010371
 sfp_top_eco,max_delays_ns,0.943
 sfp_top_eco,period_ns,0.943
-sfp_top_eco,power_mw,227.35
-sfp_top_eco,setup_slack_ns,0.012078
-sfp_top_eco,synth_cells,74335
-sfp_top_eco,timed_endpoints,55402
-sfp_top_eco,wire_length_um,905521
+sfp_top_eco,power_mw,226.584
+sfp_top_eco,setup_slack_ns,0.009
+sfp_top_eco,synth_cells,73813
+sfp_top_eco,timed_endpoints,67951
+sfp_top_eco,wire_length_um,878542

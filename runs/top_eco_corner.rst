@@ -72,18 +72,46 @@ The failed database was then finished as it stands (``ROUTE_MEND_AS_IS``,
 Sign-off
 --------
 
-``signoff run signoff/sfp_top_eco.toml -j 6 --record``, from 09:54. The
-checks that had ended by 10:55: routing and LVS fail on the three shorts,
-the IR tool row reads 3.02% VDD and 4.52% VSS as before (retried), and
-every other check passes, among them slack, electrical, clocks,
-crossings, frozen, equivalence, bench and gate simulation. From the
-slack check's tables::
+``signoff run signoff/sfp_top_eco.toml -j 6 --record`` (09:54 to 11:10)
+gives SIGNOFF FAIL with 27 checks passed: routing and LVS fail on the
+three shorts, the IR tool row stands as before (3.02% VDD, 4.52% VSS,
+retried), and every other check passes, DRC (its deck merges the touching
+shapes, and LVS names the shorts) and mutants among them. The pending rows
+of the shorts were written while the run was in progress, after it had
+read the list::
+
+    FAIL  lvs          6 of 7 items passed, 1130 s
+            fail shorts: 3 shorts: pt_in_data[103] to pt_in_data[107], pt_in_data[104] to pt_in_data[235], pt_in_data[139] to pt_in_data[271]
+    FAIL  routing      4 of 8 items passed, 2161 s
+    PASS  drc          3 of 3 items passed, 4512 s
+    SIGNOFF FAIL sfp_top_eco (not signed off): 27 passed; failed: routing, lvs; open: ir; not applicable: antenna, rebuilt, faults, record
+
+From the slack and clock checks::
 
     func  SS  worst max 0.009000  worst min 0.022497
     func  FF  worst max 0.070538  worst min 0.010371
     shift FF  worst max 0.834335  worst min 0.010371
+    port_skew/func/SS/clk  0.046181 ns (at most 0.04715), u_fp_gen.reciprocal.stage[18].divisor_q[16]$_DFF_P_/CLK at 0.5928, mean 0.5466
 
-DRC and mutants were still running.
+The stage's own checks on this database: targets met, scan shift PASS on
+24 chains, and both modes' stand-alone constraints read back alone with
+the same figures at all 1,683 ports (``make eco-targets-top``,
+``eco-scan-shift-top``, ``eco-sdc``).
+
+Before and after
+----------------
+
+==========================  ==================  ======================
+item                        ``repair_r19``      ``eco_top_09``
+                            (closed top)        (ECO'd top)
+==========================  ==================  ======================
+setup, func SS              +0.1 ps             +9.0 ps
+hold, func FF               +2.2 ps             +10.4 ps
+hold, shift FF              -11.5 ps            +10.4 ps
+port skew, func SS          55.1 ps             46.2 ps (47.15)
+slew pins over 320 ps       1                   0
+router violations           0                   3 shorts
+==========================  ==================  ======================
 
 Not checked
 -----------
