@@ -142,7 +142,7 @@ lane, sign-off                        1.0%     0.67%, 0.63%   ``lane_13``
 top, sign-off (lane load on one row)  1.5%     3.00%, 4.49%   ``repair_r17``
 ECO'd top, sign-off (same)            1.5%     3.02%, 4.52%   ``eco_top_09``
 top, lane load in place               1.5%     0.97%, 0.99%   ``repair_r17``
-ECO'd top, lane load in place         1.5%     0.97%, 0.99%   ``eco_top_05``
+ECO'd top, lane load in place         1.5%     0.97%, 1.01%   ``eco_top_09``
 ====================================  =======  =============  ================
 
 The top's sign-off analysis ties each lane's supply to one row across the
@@ -505,10 +505,13 @@ case analysis, or unloaded) has no slack in openroad and minus its arrival
 in sta, and counts as the same. The check's log is
 ``logs/sdc_read_back_MODE.log`` in each level's ECO folder.
 
-Both steps have run on a placed top with estimated parasitics and on the
-routed frozen lane, and the constraint step on the ECO'd lane ``eco_11``
-(the same figures at all 224 ports in both modes). Neither has run on an
-ECO'd top of the present RTL, so no hand-off folder of it has been built.
+Both steps have run on a placed top with estimated parasitics, on the
+routed frozen lane, on the ECO'd lane ``eco_11`` (the same figures at all
+224 ports in both modes) and on the ECO'd top ``eco_top_09`` (the same
+figures at all 1,683 ports in both modes). The hand-off folder of
+``eco_11`` and ``eco_top_09`` was built at 051eed9 (26 files); it warns
+that the top is not signed off, and its top carries the three shorts at
+lane 2's north-east corner.
 
 Open items
 ----------

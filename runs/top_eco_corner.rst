@@ -93,10 +93,23 @@ From the slack and clock checks::
     shift FF  worst max 0.834335  worst min 0.010371
     port_skew/func/SS/clk  0.046181 ns (at most 0.04715), u_fp_gen.reciprocal.stage[18].divisor_q[16]$_DFF_P_/CLK at 0.5928, mean 0.5466
 
-The stage's own checks on this database: targets met, scan shift PASS on
-24 chains, and both modes' stand-alone constraints read back alone with
-the same figures at all 1,683 ports (``make eco-targets-top``,
-``eco-scan-shift-top``, ``eco-sdc``).
+The project's own checks on this database: targets met, scan shift PASS
+on 24 chains, both modes' stand-alone constraints read back alone with
+the same figures at all 1,683 ports, IR with each lane's load in place
+0.97% VDD and 1.01% VSS (PASS, estimate), and flat timing with ``eco_11``
+PASS in all four sessions (``make eco-targets-top``,
+``eco-scan-shift-top``, ``eco-sdc``, ``eco-ir-spread``,
+``eco-flat-timing``)::
+
+    func   SS  10.7  0.0  22.5  0.0  0  4  PASS
+    func   FF  70.5  0.0   7.3  0.0  0  4  PASS
+    shift  FF  834.3 0.0   7.3  0.0  0  4  PASS
+
+``make handoff`` then wrote 26 files and warned that the top is not
+signed off::
+
+    HANDOFF WARNING sfp_top_eco is not signed off (SIGNOFF FAIL)
+    HANDOFF DONE 26 files in build/handoff, listed in build/handoff/MANIFEST.tsv
 
 Before and after
 ----------------
