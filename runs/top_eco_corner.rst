@@ -51,13 +51,14 @@ the core and on M4 and M6 above it::
         bbox = (272.0530, 264.1280) - (272.1470, 264.1600) on Layer M6
     [ERROR FLW-0963] Detailed routing left 3 violations.
 
-So the corner is crowded by the port nets themselves, not by new cells:
-the lane's abstract obstructs M1 to M5 only up to 0.517 um under its top
-edge and 0.216 um inside its east edge, and the nets from the pins over
-lane 2's east end run in that strip and above the core's edge to the
-channel. Every full route of a top since ``repair_r9`` that ended with
-violations ended at this corner; ``repair_r17`` and ``repair_r19``
-cleared it in their 14th and 28th iterations.
+So the corner is crowded by the port nets themselves, not by new cells.
+The lane's abstract obstructs M1 to M5 only up to 0.517 um under its top
+edge and 0.216 um inside its east edge; the M2 short lies in that strip
+and the M4 and M6 shorts above the core's edge, all on nets whose pins
+stand over lane 2's east end. ``repair_r9`` (32 violations),
+``repair_r16``, ``eco_top_08`` and this run all ended their routers at
+this corner; ``repair_r17`` and ``repair_r19`` routed to 0 violations at
+their 14th and 28th iterations.
 
 The route mend started on the failed database with the known pin's net
 (``net27170``) and the six port nets cleared, and was stopped after two
