@@ -79,7 +79,13 @@ three shorts, the IR tool row stands as before (3.02% VDD, 4.52% VSS,
 retried), and every other check passes, DRC (its deck merges the touching
 shapes, and LVS names the shorts) and mutants among them. The pending rows
 of the shorts were written while the run was in progress, after it had
-read the list::
+read the list; ``signoff run signoff/sfp_top_eco.toml --only routing,lvs``
+into a folder of its own (11:11 to 11:40) then read both as open::
+
+    OPEN  lvs          6 of 7 items passed, 571 s
+    OPEN  routing      4 of 8 items passed, 1583 s
+
+The full run's lines::
 
     FAIL  lvs          6 of 7 items passed, 1130 s
             fail shorts: 3 shorts: pt_in_data[103] to pt_in_data[107], pt_in_data[104] to pt_in_data[235], pt_in_data[139] to pt_in_data[271]
