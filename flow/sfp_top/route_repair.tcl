@@ -673,10 +673,75 @@ if {[env_var_equals REPAIR_PLAN_ONLY 1]} {
   exit
 }
 
+# PASS-THROUGH FIRST CELLS
+# The pass-through pins stand over the lanes, where no row lies, so the
+# first cell behind each pin stands at the head of a channel: on
+# eco_top_09, 152 of them in the top 14 um of the channel east of lane 2.
+# Their port nets all turned into that channel across lane 2's north-east
+# corner, in the top rows and in the 1 um band between the lane's
+# obstruction and the die edge, where every M2, M4 and M6 track was taken,
+# and the routers of repair_r16, repair_r20, eco_top_08 and eco_top_09
+# ended on shorts there. A global route with any part of that corner
+# blocked overflowed. Each such cell now moves down its channel by one of
+# ten steps of 15 rows, in pin order, but no lower than its highest load,
+# so that the port nets turn into the channel over 36 um of height.
+set spread_steps 10
+set spread_step_rows 15
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spread_depth [expr {$spread_steps * $spread_step_rows * $row_height}]
+set core [$block getCoreArea]
+set die_top [[$block getDieArea] yMax]
+set north {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [[$bterm getBBox] yMax] < $die_top} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 1} {
+    lappend north [list [[$bterm getBBox] xMin] [[lindex $sinks 0] getInst]]
+  }
+}
+set spread {}
+set index 0
+foreach entry [lsort -integer -index 0 $north] {
+  lassign $entry pin_x inst
+  set step [expr {$index % $spread_steps}]
+  incr index
+  set box [$inst getBBox]
+  if {[$box yMax] < [$core yMax] - $spread_depth || [$inst isFixed] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set highest [$core yMin]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set highest [expr {max($highest, [[[$load getInst] getBBox] yMin])}]
+      }
+    }
+  }
+  set target [expr {max([$core yMax] - ([$box yMax] - [$box yMin]) - $step * $spread_step_rows * $row_height, $highest)}]
+  if {$target < [$box yMin]} {
+    $inst setLocation [$box xMin] $target
+    lappend spread $inst
+  }
+}
+::note "pass-through first cells: [llength $spread] of [llength $north] moved down their channels,\
+  [format %.1f [expr {double($spread_depth) / $dbu}]] um at most"
+
 # The clock plan's, the input ports' and the split nets' buffers stand on
-# their registers, pins and load centres, and an upsized clock buffer
-# overlaps its neighbours; they are legalized before repair, so that repair
-# and the estimates of their nets see them where they will be routed.
+# their registers, pins and load centres, the moved first cells on their
+# new rows, and an upsized clock buffer overlaps its neighbours; they are
+# legalized before repair, so that repair and the estimates of their nets
+# see them where they will be routed.
 set planned {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -684,9 +749,14 @@ foreach inst [$block getInsts] {
     lappend planned $inst
   }
 }
+foreach inst $spread {
+  if {[lsearch -exact $planned $inst] < 0} {
+    lappend planned $inst
+  }
+}
 if {[llength $planned]} {
   ::legalize $planned
-  ::note "legalization: [llength $planned] clock plan, port and split buffers legalized before repair"
+  ::note "legalization: [llength $planned] clock plan, port, split and first pass-through cells legalized before repair"
 }
 
 # REPAIR
@@ -736,6 +806,15 @@ foreach name [array names master_before] {
   puts $log "removed $name $master_before($name)"
   foreach {pin net} $pins_before($name) {
     set touched($net) 1
+  }
+}
+# A moved first cell's nets are estimated and routed again like a repaired
+# cell's.
+foreach inst $spread {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      set touched([[$iterm getNet] getName]) 1
+    }
   }
 }
 array unset touched {}
