@@ -155,14 +155,17 @@ FORCE:
 top_repair = $(CURDIR)/build/sfp_top/repair
 repair-top: build/sfp_top/repair.done
 # The last setup misses are then taken by threshold-voltage swaps on the
-# routed database (vt_swap.tcl), before the GDS is written.
+# routed database (vt_swap.tcl), and the nets of pins over the slew limit
+# are routed again with every other net held (route_slew.tcl), before the
+# GDS is written.
 top_repair_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/sfp_top/config.mk \
   WORK_HOME=$(top_repair) RESULTS_DIR=$(top_repair)/results LOG_DIR=$(top_repair)/logs \
   REPORTS_DIR=$(top_repair)/reports OBJECTS_DIR=$(top_repair)/objects \
   NUM_CORES=$(ROUTE_REPAIR_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 route_repair_scripts = flow/sfp_top/route_repair.tcl flow/sfp_top/route_common.tcl \
-  flow/sfp_top/route_finish.tcl flow/sfp_top/route_mend.tcl flow/sfp_top/vt_swap.tcl
+  flow/sfp_top/route_finish.tcl flow/sfp_top/route_mend.tcl flow/sfp_top/vt_swap.tcl \
+  flow/sfp_top/route_slew.tcl
 # A router that ends with violations leaves 6_route_failed.odb, which
 # route_mend.tcl routes again in a session of its own. A mend that stops on
 # a pin without an access point (DRT-1231) runs again, at most three times,
@@ -185,6 +188,8 @@ build/sfp_top/repair.done: build/sfp_top/final.done $(route_repair_scripts) \
 	  $(call route_mend,$(top_repair_orfs),$(top_repair),$(CURDIR)/flow/sfp_top/func.sdc)
 	$(top_repair_orfs) run REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
+	$(top_repair_orfs) run REPAIR_SDC=$(CURDIR)/flow/sfp_top/func.sdc REPAIR_OUTPUT_DIR=$(top_repair)/results \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_slew.tcl RUN_LOG_NAME_STEM=slew
 	$(top_repair_orfs) do-gds
 	touch $@
 
@@ -358,6 +363,8 @@ $(eco)/sfp_top/eco.done: $(eco)/sources.done build/sfp_top/repair.done $(eco)/sf
 	  $(call route_mend,$(eco_top_orfs),$(eco_top),$(CURDIR)/$(eco)/flow/sfp_top/func.sdc)
 	$(eco_top_orfs) run REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
+	$(eco_top_orfs) run REPAIR_OUTPUT_DIR=$(eco_top)/results REPAIR_SDC=$(CURDIR)/$(eco)/flow/sfp_top/func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/sfp_top/route_slew.tcl RUN_LOG_NAME_STEM=slew
 	$(eco_top_orfs) do-gds
 	touch $@
 

@@ -76,3 +76,90 @@ proc ::route_nets {route_arguments what} {
     utl::error FLW 963 "Detailed routing left $violations violations."
   }
 }
+
+# HELD ROUTING
+# Routes again only the given nets (a dict of name to net). Every other net
+# with wires is held: it becomes special wiring of its own shapes, which
+# the router avoids and never changes, and gets its wires back afterwards.
+# The given nets are routed globally while the held nets still carry their
+# wires, so that the global router sees crowded places as full; on
+# eco_top_10, with the wires set aside first, it led the two nets of a
+# short back through lane 2's north-east corner and the router left the
+# short. The router keeps the cells' pin access as the database has it:
+# computed again, the router stopped with a segmentation fault while
+# writing it back.
+proc ::route_held {names route_arguments what} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach net [dict values $names] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+  }
+  ::note "$what, wires of $cleared nets cleared: [lsort [dict keys $names]]"
+
+  set held {}
+  set shapes 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $names [$net getName]]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+        incr shapes
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net [$net getWire]]
+  }
+  ::note "$what, [llength $held] nets held, $shapes shapes"
+
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::reports_dir/held_congestion.rpt
+  foreach entry $held {
+    [lindex $entry 1] detach
+  }
+  detailed_route -output_drc $::reports_dir/repair_route_drc.rpt -no_pin_access {*}$route_arguments
+  set left [detailed_route_num_drvs]
+
+  set unwired 0
+  foreach entry $held {
+    lassign $entry net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    }
+  }
+  ::note "$what, $cleared nets routed again, $left router violations, [llength $held] held nets restored,\
+    $unwired of them without wires"
+  if {$left > 0 || $unwired > 0} {
+    write_db $::output_dir/6_route_failed.odb
+    utl::error FLW 974 "Held routing left $left router violations and $unwired held nets without wires."
+  }
+}

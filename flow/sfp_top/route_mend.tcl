@@ -128,90 +128,9 @@ if {!$as_is && [file exists $pins_file]} {
 }
 
 # ROUTING
-# Every other net with wires is held: it becomes special wiring of its own
-# shapes, which the router avoids and never changes, and gets its wires
-# back afterwards. The cleared nets are routed globally while the held nets
-# still carry their wires, so that the global router sees the crowded
-# corner as full; on eco_top_10, with the wires set aside first, it led the
-# two nets of the short back through the corner and the router left one
-# short again. The router keeps the cells' pin access as the database has
-# it: computed again, the router stopped with a segmentation fault while
-# writing it back.
 if {!$as_is} {
-  set cleared 0
-  foreach net [dict values $names] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-    $net clearGuides
-  }
-  ::note "mend: $violations violations in the router's report, wires of $cleared nets cleared:\
-    [lsort [dict keys $names]]"
-
-  set held {}
-  set shapes 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $names [$net getName]]} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-        }
-        incr shapes
-      }
-    }
-    $net clearGuides
-    $net setSpecial
-    lappend held [list $net [$net getWire]]
-  }
-  ::note "mend: [llength $held] nets held, $shapes shapes"
-
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $reports_dir/mend_congestion.rpt
-  foreach entry $held {
-    [lindex $entry 1] detach
-  }
   set route_arguments [::route_arguments]
-  detailed_route -output_drc $reports_dir/repair_route_drc.rpt -no_pin_access {*}$route_arguments
-  set left [detailed_route_num_drvs]
-
-  set unwired 0
-  foreach entry $held {
-    lassign $entry net wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-    if {[$net getWire] eq "NULL"} {
-      incr unwired
-    }
-  }
-  ::note "mend: $cleared nets routed again, $left router violations, [llength $held] held nets restored,\
-    $unwired of them without wires"
-  if {$left > 0 || $unwired > 0} {
-    write_db $output_dir/6_route_failed.odb
-    utl::error FLW 974 "The mend left $left router violations and $unwired held nets without wires."
-  }
+  ::route_held $names $route_arguments "mend: $violations violations in the router's report"
   ::route_antennas $route_arguments
 }
 
