@@ -359,6 +359,14 @@ extraction. In order:
   the library's 320 ps;
 * each net of more than 32 loads whose loads read more than 270 ps split
   by load position, 32 loads a buffer;
+* the first cell behind each pass-through pin, where it stands in the top
+  40.5 um of a channel, moved down its channel by one of ten steps of 15
+  rows in pin order, but no lower than its highest load. The pins stand
+  over the lanes, where no row lies, so these cells gathered at the
+  channel heads (152 in the top 14 um of the channel east of lane 2 on
+  ``eco_top_09``), and their port nets all turned into the channel at
+  lane 2's north-east corner, where the routers of ``repair_r16``,
+  ``repair_r20``, ``eco_top_08`` and ``eco_top_09`` ended on shorts;
 * repair of slew and capacitance, setup repair to 15 ps and hold repair to
   12 ps past zero, without buffer removal;
 * legalization of the new and resized cells only, with no new cell in
@@ -367,14 +375,23 @@ extraction. In order:
   and M4; global route of the changed nets, detailed route of every net
   from no wires, fill, extraction and the final timing;
 * ``vt_swap.tcl`` then moves the cells of paths under 5 ps at SS one
-  threshold step faster, with a hold guard.
+  threshold step faster, with a hold guard;
+* ``route_slew.tcl`` routes the nets of pins over the library's slew limit
+  again, by the held routing of the mend below. On ``eco_top_10`` a port
+  net had taken 233.6 um of wire for 48 um between its pin and its buffer
+  (323.6 ps at SS) and a 158.9 um buffer net read 349.8 ps; routed again
+  they read 102.3 ps and 265.3 ps.
 
 A router that ends with violations leaves its database, and
-``route_mend.tcl`` routes it again in a session of its own, with the wires
-of the nets that the router's report names, and of the cells within 1 um
-of each violation, cleared. The router keeps every other wire. A mend
-that stops on a pin without an access point (DRT-1231) runs again with
-that pin's net cleared too, at most three times.
+``route_mend.tcl`` routes again, in a session of its own, only the nets
+that the router's report names and those of the cells within 1 um of
+each violation. Every other net is held as special wiring of its own
+shapes, which the router avoids and never changes, and gets its wires
+back afterwards. The cleared nets are routed globally while the held nets
+still carry their wires, and the router keeps the cells' pin access as the
+database has it. A mend that stops on a pin without an access point
+(DRT-1231) runs again with that pin's net cleared too, at most three
+times.
 
 The top ECO runs the same stage on its ECO'd database. In ``make signoff``
 at c52ae5e both route to 0 violations and pass every sign-off check but

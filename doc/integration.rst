@@ -140,9 +140,9 @@ figure                                share    VDD, VSS       run
 ====================================  =======  =============  ================
 lane, sign-off                        1.0%     0.67%, 0.63%   ``lane_13``
 top, sign-off (lane load on one row)  1.5%     3.00%, 4.49%   ``repair_r17``
-ECO'd top, sign-off (same)            1.5%     3.02%, 4.52%   ``eco_top_09``
+ECO'd top, sign-off (same)            1.5%     3.02%, 4.52%   ``eco_top_10``
 top, lane load in place               1.5%     0.97%, 0.99%   ``repair_r17``
-ECO'd top, lane load in place         1.5%     0.97%, 1.01%   ``eco_top_09``
+ECO'd top, lane load in place         1.5%     0.97%, 1.01%   ``eco_top_10``
 ====================================  =======  =============  ================
 
 The top's sign-off analysis ties each lane's supply to one row across the
@@ -344,8 +344,8 @@ of which lane memories     28.2         ``lane_11``
 ECO'd lane                 39.25        ``eco_09``
 projector, with four       226.32       ``repair_r17``
 lanes
-ECO'd projector            226.58       ``eco_top_09``
-eight ECO'd projectors     1,813        8 x ``eco_top_09``
+ECO'd projector            226.51       ``eco_top_10``
+eight ECO'd projectors     1,812        8 x ``eco_top_10``
 =========================  ===========  ===========================
 
 At 0.7 V an ECO'd projector draws 324 mA and eight draw 2.59 A, which the
@@ -507,11 +507,10 @@ in sta, and counts as the same. The check's log is
 
 Both steps have run on a placed top with estimated parasitics, on the
 routed frozen lane, on the ECO'd lane ``eco_11`` (the same figures at all
-224 ports in both modes) and on the ECO'd top ``eco_top_09`` (the same
+224 ports in both modes) and on the ECO'd top ``eco_top_10`` (the same
 figures at all 1,683 ports in both modes). The hand-off folder of
-``eco_11`` and ``eco_top_09`` was built at 051eed9 (26 files); it warns
-that the top is not signed off, and its top carries the three shorts at
-lane 2's north-east corner.
+``eco_11`` and ``eco_top_10`` was built at 6afe8f4 (26 files); it warns
+that the top is not signed off (SIGNOFF OPEN, the IR tool row).
 
 Open items
 ----------
@@ -531,23 +530,24 @@ or comes from the run named.
   ``lane_15`` reads -0.2 ps of functional setup at SS and the same
   ``scan_en`` hold miss in shift (-11.3 ps at FF). The route repair now
   takes both causes (3163500), and the ECO'd top built with it reads
-  +10.4 ps and 46.2 ps (``eco_top_09``); the closed top has not been
-  rebuilt with it (``repair_r20`` ended in routing, ``repair_r21`` was
-  stopped).
-* The ECO'd top of the present RTL (``eco_top_09``, on ``repair_r19``
-  with the changed repair) gives SIGNOFF FAIL with 27 checks passed. Its
-  router ended on three shorts between pass-through port nets at lane
-  2's north-east corner (M2, M4 and M6 at x 271.8 to 272.1 um), and the
-  database was finished as it stands: routing and LVS fail on those
-  shorts, and the IR tool row stands. Everything else passes: setup
-  +9.0 ps at SS, hold +10.4 ps at FF in both modes (``scan_en``
-  included), port skew 46.2 ps against 47.15 ps, DRC. Its views and
-  hand-off carry the shorts; the block is not fit to integrate until the
-  corner is routed clean.
+  +8.0 ps of shift hold and passes port skew (``eco_top_10``); the closed
+  top has not been rebuilt with it (``repair_r20`` ended in routing,
+  ``repair_r21`` was stopped).
+* The ECO'd top of the present RTL (``eco_top_10``, on ``repair_r19``
+  with the changed repair) is routed clean and passes every sign-off check
+  but the IR tool row: setup +5.6 ps at SS, hold +8.0 ps at FF in both
+  modes (``scan_en`` included), no slew pin, port skew, routing, LVS and
+  DRC; flat timing with ``eco_11`` passes (+4.1 ps setup at SS, +7.3 ps
+  hold at FF). Its router ended on one short at lane 2's north-east corner, which the mend
+  routed away with every other net held; two slew pins on nets that the
+  router had laid anew were routed again the same way. ``make`` from an
+  empty ``build/`` repairs the closed top again first and does not give
+  this database.
 * Top IR drop: sign-off's analysis puts each lane's power on one row and
-  reads 3.00% VDD and 4.49% VSS, a fault of the analysis listed in
-  ``signoff/pending``; the own check with the lane load in place reads
-  0.97% VDD and 1.01% VSS on ``repair_r19`` (estimate, typical-only
+  reads 3.00% VDD and 4.49% VSS on the closed top and 3.02% and 4.52% on
+  the ECO'd top, a fault of the analysis listed in ``signoff/pending``;
+  the own check with the lane load in place reads 0.97% VDD and 1.01% VSS
+  on ``repair_r19`` and on ``eco_top_10`` (estimate, typical-only
   memories).
 * The lane's sum-register margin at freeze, 180.8 ps against the 200 ps
   kept for the ECO (``lane_15``); the ECO'd lane keeps +30.6 ps into the

@@ -82,3 +82,5 @@ repair_r20,sfp_top,route repair (scan_en hold and chain heads; failed in routing
 eco_top_08,sfp_top,ECO and route mend (scan_en hold and chain heads; not routed),370.224x264.33,,,,,2,,,,,"top ECO on repair_r19 at 3163500 against eco_11's views written from its routed SPEF, 12 threads from 23:12: before repair hold -10.8 ps at FF with scan_en timed, earliest port register -55.2 ps (head of chain 19, delay buffer added), estimate earliest -35.9 ps, latest 46.6 ps; repaired estimate +6.5 ps setup SS (s_axis_vox_tvalid to u_vox_load.u_skid_gate.icg), +12.0 ps hold FF; router 26303, 3318, 2064, 162, 70, ... 2 from its 43rd iteration, ended after its 60th at 02:56 on 2 shorts between pt_in_data nets at (272, 263.4) um, M2 and M4 (FLW-0963); route mend 02:57 to 04:08 on 6_route_failed.odb: 4 nets cleared, 740 and 740 violations, then DRT-1231 at u_fp_gen.index_hold[2].j[1]/SI in its third iteration; not routed, not signed off"
 eco_top_09,sfp_top,ECO with the corner keep-out (finished with router violations),370.224x264.33,9.0,,10.4,,3,12331,73813,,,"top ECO on repair_r19 at 2fa8402 against eco_11's views written from its routed SPEF, 12 threads, 05:12 to 09:46: repaired estimate +6.5 ps setup SS, +12.0 ps hold FF (as eco_top_08); router 26200, 3552, 2189, 220, 107, ... 5 from about 06:50, 3 from about 07:35, ended at 09:46 on 3 shorts between pt_in_data nets at lane 2's north-east corner (M2 271.8 263.7, M4 271.8 264.2, M6 272.1 264.1 um; FLW-0963); route mend with net27170 and the 6 port nets cleared stopped by hand after 2 min; finished as it stands at 0d452ff (ROUTE_MEND_AS_IS, 145 s), vt_swap 1 cell, GDS; signoff run signoff/sfp_top_eco.toml -j 6 --record 09:54 to 11:10: SIGNOFF FAIL, 27 passed, routing and LVS fail on the 3 shorts, IR tool row 3.02% VDD / 4.52% VSS (retried); setup func +9.0 ps SS, hold func +10.4 ps FF, shift hold +10.4 ps FF, port skew 46.2 ps SS, DRC pass, power 226.58 mW; targets met; scan shift PASS 24 chains; stand-alone SDC read back at all 1683 ports in both modes"
 repair_r21,sfp_top,route repair (corner keep-out; stopped),370.224x264.33,,,,,,,,,,"route repair on top_18 at 0d452ff, 8 threads (ROUTE_REPAIR_CORES=8), beside eco_top_09's router, 08:45 to 10:05: repaired estimate +15.7 ps setup SS, +12.0 ps hold FF (as repair_r20); router 26213 violations after its first iteration, stopped by hand in its second at 10:05 so that eco_top_09's sign-off had the machine; no database"
+grt_corner,sfp_top,global route trials (lane 2 corner; scratch session; no database),370.224x264.33,,,,0 to 194,,,,,,"full global routes of repair_r19 with every wire cleared and 30 congestion iterations (77 s each without overflow): no obstruction 0; obstruction over the band between each lane's obstruction and the die edge on M2-M6 194 (167 with 100 iterations), on M2-M5 93; over the band's east 8, 4, 2 and 1.2 um on M2-M6 153, 60, 56, 45, 1.2 um on M2-M5 101; overflow on M5-M7 over lane 2's east end; with the first cells spread (1e012cc) 0 without obstruction, 34 to 178 with one"
+eco_top_10,sfp_top,ECO with the first cells spread and the held-net mend and slew stages (open on the IR tool row only),370.224x264.33,5.6,,8.0,,0,12331,73813,,,"top ECO on repair_r19 at 1e012cc against eco_11's views, 12 threads, 13:38 to 15:57: 222 of 513 first cells moved down their channels; repaired estimate +6.5 ps setup SS, +12.0 ps hold FF; router 26461, 3341, 2318, 263, 116, ... 1 from its 22nd iteration, ended on 1 short (pt_in_data[146] to pt_in_data[111], M2, 271.9-272.1 263.6 um; FLW-0963); the old mend read 273 violations by 40% of its first iteration and was stopped; held-net mend at e32d6aa 16:14 to 16:19: 2 nets routed again, 0 violations; vt_swap 6 cells (+5.6 ps SS); sign-off 16:19 to 17:14: SIGNOFF FAIL 26 passed (routing and LVS on stale pending rows only, --only routing,lvs PASS; electrical 2 slew pins 349.8 and 323.6 ps; IR tool row 3.02%/4.52%); setup +5.6 ps SS, hold +8.0 ps FF; slew stage at 6afe8f4 17:15 to 17:19: 2 nets routed again, 0 pins over (265.3, 102.3 ps); final sign-off 17:19 to 17:55 (-j 10 --record): SIGNOFF OPEN, 29 passed, open IR tool row only; setup +5.6 ps SS, hold +8.0 ps FF both modes; targets met; scan shift PASS 24 chains; SDC read back at all 1683 ports both modes; flat timing with eco_11 PASS (+4.1 ps SS, +7.3 ps FF); ir-spread 0.97% VDD 1.01% VSS PASS; hand-off 26 files"

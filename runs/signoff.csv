@@ -45,11 +45,11 @@ sfp_top_eco,core_area_um2,97461.5
 sfp_top_eco,die_area_um2,97861.3
 sfp_top_eco,excepted_endpoints,1336
 sfp_top_eco,exceptions,16
-sfp_top_eco,hold_slack_ns,0.010371
+sfp_top_eco,hold_slack_ns,0.008008
 sfp_top_eco,max_delays_ns,0.943
 sfp_top_eco,period_ns,0.943
-sfp_top_eco,power_mw,226.584
-sfp_top_eco,setup_slack_ns,0.009
+sfp_top_eco,power_mw,226.508
+sfp_top_eco,setup_slack_ns,0.005589
 sfp_top_eco,synth_cells,73813
 sfp_top_eco,timed_endpoints,67951
-sfp_top_eco,wire_length_um,878542
+sfp_top_eco,wire_length_um,872532
