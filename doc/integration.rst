@@ -530,13 +530,14 @@ or comes from the run named.
   ``lane_15`` reads -0.2 ps of functional setup at SS and the same
   ``scan_en`` hold miss in shift (-11.3 ps at FF). The route repair now
   takes both causes (3163500), and the ECO'd top built with it reads
-  +8.0 ps of shift hold and passes port skew (``eco_top_10``); the closed
+  +8.0 ps of shift hold and 44.9 ps of port skew (``eco_top_10``); the closed
   top has not been rebuilt with it (``repair_r20`` ended in routing,
   ``repair_r21`` was stopped).
 * The ECO'd top of the present RTL (``eco_top_10``, on ``repair_r19``
   with the changed repair) is routed clean and passes every sign-off check
   but the IR tool row: setup +5.6 ps at SS, hold +8.0 ps at FF in both
-  modes (``scan_en`` included), no slew pin, port skew, routing, LVS and
+  modes (``scan_en`` included), no slew pin, port skew 44.9 ps against
+  47.15 ps, routing, LVS and
   DRC; flat timing with ``eco_11`` passes (+4.1 ps setup at SS, +7.3 ps
   hold at FF). Its router ended on one short at lane 2's north-east corner, which the mend
   routed away with every other net held; two slew pins on nets that the

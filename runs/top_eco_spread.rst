@@ -196,6 +196,11 @@ From the slack check::
     func  FF  worst max 0.078836  worst min 0.008008
     shift FF  worst max 0.834679  worst min 0.008008
 
+and from ``--only clocks -v`` on the same database into a folder of its
+own (17:53 to 18:28)::
+
+    pass port_skew/func/SS/clk: 0.044931 ns (at most 0.04715), u_fp_gen.reciprocal.stage[18].divisor_q[16]$_DFF_P_/CLK at 0.5912, mean 0.5463; 0 of 2079 port registers over
+
 Every check but the IR tool row passes (the row is the sign-off
 analysis's lane load model, retried on this database with the same
 figures).
@@ -230,6 +235,7 @@ setup, func SS              +9.0 ps             +5.6 ps
 hold, both modes FF         +10.4 ps            +8.0 ps
 slew pins over 320 ps       0                   2 after the mend, 0
                                                 after the slew stage
+port skew, func SS          46.2 ps             44.9 ps (47.15)
 routing, LVS                fail                pass
 sign-off                    FAIL, 27 passed     OPEN, 29 passed (IR
                                                 tool row)
