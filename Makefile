@@ -37,7 +37,7 @@ design_files = $(shell flow/common/design_files.py designs/$(1).json $(hard_$(1)
   synth-top floorplan-top place-top checks ci FORCE cts-lane route-lane final-lane cts-top route-top \
   final-top repair-top eco-lane-views eco-top handoff eco-flat-timing eco-targets-lane eco-targets-top eco-scan-shift \
   eco-scan-shift-lane eco-scan-shift-top eco-sum-paths reset-x trial-saturate flat-timing scan-shift scan-shift-lane scan-shift-top \
-  signoff release-steps step-lane step-top step-eco-lane step-eco-top \
+  signoff release-steps step-lane step-top step-eco-lane step-eco-top step-eco-top-ended \
   sum-paths-lane-final power-sources lane-views eco-sources ir-spread eco-ir-spread eco-lane
 all: place-lane place-top
 
@@ -613,8 +613,14 @@ step-top: step-lane
 	$(MAKE) -j1 repair-top
 step-eco-lane: step-lane
 	$(MAKE) -j1 eco-lane-views
-step-eco-top: step-top step-eco-lane
-	$(MAKE) -j1 eco-top
+# The closed top's sign-off and checks wait for the top ECO to end, passed
+# or failed, since its router needs 27 GB. The ECO's exit status is kept,
+# and the steps that read its results fail on it.
+step-eco-top-ended: step-top step-eco-lane
+	mkdir -p $(rel)
+	$(MAKE) -j1 eco-top; echo $$? > $(rel)/eco-top.exit
+step-eco-top: step-eco-top-ended
+	@status=$$(cat $(rel)/eco-top.exit); test "$$status" = 0 || { echo "make eco-top ended with exit $$status"; exit 1; }
 
 # A step that passed leaves a stamp in build/release. Its key holds the
 # sources, the built files it reads and the keys of the steps it follows, so
@@ -642,9 +648,10 @@ eco_top_built = $(eco)/sfp_top/results/6_final.odb $(eco)/sfp_top/results/6_fina
   $(eco)/sfp_top/results/6_final.v
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
 
-# The top's sign-off waits for the top's ECO, whose router needs 27 GB, and
-# the top's scan shift for the same router, beside which it ran out of time.
-$(eval $(call release_step,sfp_top,sfp_lane,step-top step-eco-top,$(top_built) $(lane_built),$(call signoff_run,sfp_top)))
+# The top's sign-off waits for the top's ECO to end, since its router needs
+# 27 GB, and the top's scan shift for the same router, beside which it ran
+# out of time.
+$(eval $(call release_step,sfp_top,sfp_lane,step-top step-eco-top-ended,$(top_built) $(lane_built),$(call signoff_run,sfp_top)))
 $(eval $(call release_step,sfp_top_eco,sfp_lane_eco,step-eco-top,$(eco_top_built) $(eco_lane_built) $(top_built),$(call signoff_run,sfp_top_eco)))
 $(eval $(call release_step,sfp_lane,,step-lane,$(lane_built),$(call signoff_run,sfp_lane)))
 $(eval $(call release_step,sfp_lane_eco,,step-eco-lane,$(eco_lane_built) $(lane_built),$(call signoff_run,sfp_lane_eco)))
@@ -654,7 +661,7 @@ $(foreach check,final-targets-sfp_lane sum-paths-lane-final scan-shift-lane,\
 $(foreach check,eco-targets-lane eco-sum-paths eco-scan-shift-lane,\
   $(eval $(call release_step,$(check),,step-eco-lane,$(eco_lane_built) $(lane_built),$$(MAKE) -j1 $(check))))
 $(foreach check,final-targets-sfp_top scan-shift-top,\
-  $(eval $(call release_step,$(check),,step-top step-eco-top,$(top_built) $(lane_built),$$(MAKE) -j1 $(check))))
+  $(eval $(call release_step,$(check),,step-top step-eco-top-ended,$(top_built) $(lane_built),$$(MAKE) -j1 $(check))))
 $(foreach check,eco-targets-top eco-scan-shift-top,\
   $(eval $(call release_step,$(check),,step-eco-top,$(eco_top_built) $(eco_lane_built) $(top_built),$$(MAKE) -j1 $(check))))
 $(eval $(call release_step,flat-timing,sfp_lane sfp_top,,,$$(MAKE) -j 2 flat-timing))

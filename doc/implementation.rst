@@ -384,14 +384,22 @@ extraction. In order:
 
 A router that ends with violations leaves its database, and
 ``route_mend.tcl`` routes again, in a session of its own, only the nets
-that the router's report names and those of the cells within 1 um of
-each violation. Every other net is held as special wiring of its own
-shapes, which the router avoids and never changes, and gets its wires
-back afterwards. The cleared nets are routed globally while the held nets
-still carry their wires, and the router keeps the cells' pin access as the
-database has it. A mend that stops on a pin without an access point
-(DRT-1231) runs again with that pin's net cleared too, at most three
-times.
+that the router's report names and those of the cells within 1 um of each
+violation. Every other net is held as special wiring of its own shapes,
+which the router avoids and never changes, and gets its wires back
+afterwards. The cleared nets are routed globally while the held nets still
+carry their wires, and the router keeps the cells' pin access as the
+database has it. A held net gets its global-route guides back with its
+wires, because the next route repair, the top ECO's on the closed top,
+routes every net it does not touch on its old guides. A mend that stops on
+a pin without an access point (DRT-1231) runs again with that pin's net
+cleared too, at most three times.
+
+Two checks guard the routing. Before the route repair's detailed router,
+every signal and clock net of two or more pins must have guides (FLW-0976),
+since the router leaves a net without guides unrouted and reports no
+violation. After each routing stage, every such net must have wires
+(FLW-0977).
 
 The top ECO runs the same stage on its ECO'd database. In ``make signoff``
 at c52ae5e both route to 0 violations and pass every sign-off check but

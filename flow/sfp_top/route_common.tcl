@@ -88,6 +88,10 @@ proc ::route_nets {route_arguments what} {
 # short. The router keeps the cells' pin access as the database has it:
 # computed again, the router stopped with a segmentation fault while
 # writing it back.
+# A held net gets its global-route guides back with its wires. A later
+# route repair routes every net that it does not touch on its old guides,
+# and the detailed router leaves a net without guides unrouted, without a
+# violation.
 proc ::route_held {names route_arguments what} {
   set block [ord::get_db_block]
   set cleared 0
@@ -128,9 +132,14 @@ proc ::route_held {names route_arguments what} {
         incr shapes
       }
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
     $net clearGuides
     $net setSpecial
-    lappend held [list $net [$net getWire]]
+    lappend held [list $net [$net getWire] $guides]
   }
   ::note "$what, [llength $held] nets held, $shapes shapes"
 
@@ -145,8 +154,9 @@ proc ::route_held {names route_arguments what} {
   set left [detailed_route_num_drvs]
 
   set unwired 0
+  set unguided 0
   foreach entry $held {
-    lassign $entry net wire
+    lassign $entry net wire guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -155,11 +165,67 @@ proc ::route_held {names route_arguments what} {
     if {[$net getWire] eq "NULL"} {
       incr unwired
     }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+    }
+    if {[llength [$net getGuides]] != [llength $guides]} {
+      incr unguided
+    }
   }
   ::note "$what, $cleared nets routed again, $left router violations, [llength $held] held nets restored,\
-    $unwired of them without wires"
-  if {$left > 0 || $unwired > 0} {
+    $unwired of them without wires, $unguided without their guides"
+  if {$left > 0 || $unwired > 0 || $unguided > 0} {
     write_db $::output_dir/6_route_failed.odb
-    utl::error FLW 974 "Held routing left $left router violations and $unwired held nets without wires."
+    utl::error FLW 974 "Held routing left $left router violations, $unwired held nets without wires\
+      and $unguided without their guides."
+  }
+}
+
+# ROUTING CENSUS
+# Signal and clock nets of two or more pins, each with its guides and wires.
+proc ::routable_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Before the detailed router: every net must have guides.
+proc ::check_guides {what} {
+  set missing {}
+  set nets [::routable_nets]
+  foreach net $nets {
+    if {![llength [$net getGuides]]} {
+      lappend missing [$net getName]
+    }
+  }
+  ::note "$what: [llength $nets] nets, [llength $missing] without guides [lrange [lsort $missing] 0 4]"
+  if {[llength $missing]} {
+    utl::error FLW 976 "[llength $missing] nets have no guides for the detailed router."
+  }
+}
+
+# After the detailed router: every net must have wires.
+proc ::check_wires {what} {
+  set missing {}
+  set nets [::routable_nets]
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      lappend missing [$net getName]
+    }
+  }
+  ::note "$what: [llength $nets] nets, [llength $missing] without wires [lrange [lsort $missing] 0 4]"
+  if {[llength $missing]} {
+    utl::error FLW 977 "[llength $missing] nets are not routed."
   }
 }

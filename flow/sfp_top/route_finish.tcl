@@ -1,3 +1,6 @@
+# ROUTED NETS
+::check_wires "routing: wires"
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect

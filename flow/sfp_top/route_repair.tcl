@@ -897,6 +897,7 @@ if {$changed} {
     }
   }
   ::note "routing: wires of $cleared nets cleared for the detailed router"
+  ::check_guides "routing: guides"
 
   set route_arguments [::route_arguments]
   ::route_nets $route_arguments "routing: $cleared nets routed, [llength $touched_nets] of them on new guides"
