@@ -84,3 +84,4 @@ eco_top_09,sfp_top,ECO with the corner keep-out (finished with router violations
 repair_r21,sfp_top,route repair (corner keep-out; stopped),370.224x264.33,,,,,,,,,,"route repair on top_18 at 0d452ff, 8 threads (ROUTE_REPAIR_CORES=8), beside eco_top_09's router, 08:45 to 10:05: repaired estimate +15.7 ps setup SS, +12.0 ps hold FF (as repair_r20); router 26213 violations after its first iteration, stopped by hand in its second at 10:05 so that eco_top_09's sign-off had the machine; no database"
 grt_corner,sfp_top,global route trials (lane 2 corner; scratch session; no database),370.224x264.33,,,,0 to 194,,,,,,"full global routes of repair_r19 with every wire cleared and 30 congestion iterations (77 s each without overflow): no obstruction 0; obstruction over the band between each lane's obstruction and the die edge on M2-M6 194 (167 with 100 iterations), on M2-M5 93; over the band's east 8, 4, 2 and 1.2 um on M2-M6 153, 60, 56, 45, 1.2 um on M2-M5 101; overflow on M5-M7 over lane 2's east end; with the first cells spread (1e012cc) 0 without obstruction, 34 to 178 with one"
 eco_top_10,sfp_top,ECO with the first cells spread and the held-net mend and slew stages (open on the IR tool row only),370.224x264.33,5.6,,8.0,,0,12331,73813,,,"top ECO on repair_r19 at 1e012cc against eco_11's views, 12 threads, 13:38 to 15:57: 222 of 513 first cells moved down their channels; repaired estimate +6.5 ps setup SS, +12.0 ps hold FF; router 26461, 3341, 2318, 263, 116, ... 1 from its 22nd iteration, ended on 1 short (pt_in_data[146] to pt_in_data[111], M2, 271.9-272.1 263.6 um; FLW-0963); the old mend read 273 violations by 40% of its first iteration and was stopped; held-net mend at e32d6aa 16:14 to 16:19: 2 nets routed again, 0 violations; vt_swap 6 cells (+5.6 ps SS); sign-off 16:19 to 17:14: SIGNOFF FAIL 26 passed (routing and LVS on stale pending rows only, --only routing,lvs PASS; electrical 2 slew pins 349.8 and 323.6 ps; IR tool row 3.02%/4.52%); setup +5.6 ps SS, hold +8.0 ps FF; slew stage at 6afe8f4 17:15 to 17:19: 2 nets routed again, 0 pins over (265.3, 102.3 ps); final sign-off 17:19 to 17:55 (-j 10 --record): SIGNOFF OPEN, 29 passed, open IR tool row only; setup +5.6 ps SS, hold +8.0 ps FF both modes; targets met; scan shift PASS 24 chains; SDC read back at all 1683 ports both modes; flat timing with eco_11 PASS (+4.1 ps SS, +7.3 ps FF); ir-spread 0.97% VDD 1.01% VSS PASS; hand-off 26 files"
+release_guides,sfp_top,make signoff at c1b01b5 stopped in the top ECO (FLW-0971 hold -67.2 ps),370.224x264.33,,,-67.2,,,,,,,"top ECO routed only its 1297 touched nets: the closed top's slew stage had cleared every held net's guides; fix at a1e7bd4 (guides restored; FLW-0976 guide and FLW-0977 wire checks); rebuild at a1e7bd4 reached the top's detailed route (3rd iteration) by 14:30; repair, ECO and sign-off not run"
