@@ -67,4 +67,6 @@ Not checked
   and every sign-off of this build have not run.
 * The failure itself was not rerun on the top. Its cause is inferred from
   the report lines above and the scratch reproduction.
-* The two checks have not yet run on a database of this design.
+* The guide check, run alone on this rebuild's global-routed top
+  (``5_1_grt.odb``), passes: 91,099 nets, 0 without guides. The wire check
+  has not run on a database of this design.
