@@ -547,8 +547,10 @@ or comes from the run named.
 * ``make signoff`` from an empty ``build/`` at c1b01b5 stopped in the top
   ECO (hold -67.2 ps after routing), because the closed top's slew stage
   had left every held net without guides and the ECO's router left those
-  nets unrouted. The fix (a1e7bd4) has not yet been run through
-  ``make signoff``.
+  nets unrouted. With the fix (a1e7bd4), ``make signoff`` at 74b6195
+  repaired the closed top with every net guided before and routed after
+  its router, and all 91,305 held nets kept their guides through the slew
+  stage; the top ECO and both top sign-offs of that run have not ended.
 * Top IR drop: sign-off's analysis puts each lane's power on one row and
   reads 3.00% VDD and 4.49% VSS on the closed top and 3.02% and 4.52% on
   the ECO'd top, a fault of the analysis listed in ``signoff/pending``;

@@ -56,17 +56,75 @@ Fix
 ``make ci`` in a fresh clone of a1e7bd4 with an empty HOME: exit 0 in
 2,104 s (beside the layout below).
 
+make signoff with the fix
+-------------------------
+
+We ran ``make signoff`` from an empty ``build/`` at 74b6195 (a1e7bd4 and
+two commits of records), at the flow's thread counts (8; 12 for the route
+repair and the top ECO), from 16:23 on 2026-12-28.
+
+==============================================  ======  =======  =======
+step                                            start   end      minutes
+==============================================  ======  =======  =======
+four-state reset check                          16:23   16:23    under 1
+lane to GDS and its views (``lane_16``)         16:23   17:05    42
+top to GDS (``top_19``)                         17:05   19:53    168
+ECO'd lane and its views (``eco_12``)           17:05   17:43    38
+lane and ECO'd lane sign-off runs               17:43   18:21    38
+lane checks                                     18:21   18:25    4
+top route repair to GDS (``repair_r22``)        19:53   21:21    88
+top ECO (``eco_top_11``)                        21:21   running
+==============================================  ======  =======  =======
+
+* Both lanes rebuilt to the figures of ``lane_15`` and ``eco_11``:
+  SIGNOFF PASS with 29 and 30 checks passed (the lock check now counts),
+  setup +23.3 ps at SS and hold +5.5 ps at FF for the lane, +30.6 ps and
+  +9.7 ps for the ECO'd lane. Targets and scan shift pass on both; the two
+  sum-register margin checks fail as listed (180.8 ps and 30.6 ps against
+  200 ps).
+* The top's flow: detailed route 0 violations at its 16th iteration in
+  78 min (peak 23.1 GB); final estimate -11.05 ps of setup (``top_18``:
+  -11.0 ps).
+* The route repair (``repair_r22``) passed both checks around its router
+  and reached 0 violations at its 44th iteration (26,922, 3,110, 2,187,
+  245, 72, ...). The slew stage, the held routing at which the fault
+  arose, gave every held net its guides back::
+
+    REPAIR: routing: guides: 91312 nets, 0 without guides
+    REPAIR: routing: 90381 nets routed, 2101 of them on new guides, 0 router violations
+    REPAIR: routing: wires: 91312 nets, 0 without wires
+    REPAIR: final: setup at slow -16.9 ps, at fast 77.4 ps, hold at fast -0.2 ps, at slow 17.4 ps
+    VT SWAP: after: 5 cells swapped, setup at slow -17.6 ps, at fast 78.4 ps, hold at fast 2.4 ps, at slow 22.1 ps
+    REPAIR: slew: 7 pins over the limit: place18173/A _117550_/A2 wire19228/A _116847_/A2 _117730_/A2 wire19218/A place18160/A
+    REPAIR: slew, 7 nets routed again, 0 router violations, 91305 held nets restored, 0 of them without wires, 0 without their guides
+    REPAIR: routing: wires: 91312 nets, 0 without wires
+    REPAIR: final: setup at slow 9.0 ps, at fast 78.4 ps, hold at fast 0.2 ps, at slow 17.0 ps
+    REPAIR: slew: 0 pins over the limit after routing
+
+=====================================  ==================  ==================
+figure (closed top, held routing)      c1b01b5             74b6195
+=====================================  ==================  ==================
+held nets restored without guides      not counted         0 of 91,305
+nets without guides before the         not checked         0 of 91,312
+route repair's router
+nets without wires after routing       not checked         0 of 91,312
+top ECO router                         91,009 nets routed  running
+                                       (1,297 on new
+                                       guides), 0
+                                       violations
+top ECO swaps                          hold -67.2 ps       running
+=====================================  ==================  ==================
+
+The wire check, read alone in scratch sessions on the flow's own routed
+databases of this run, passes too: the lane's 48,915 nets and the top's
+91,099 nets, none without wires.
+
 Not checked
 -----------
 
-* ``make signoff`` has not been run through with the fix. A rebuild from an
-  empty ``build/`` at a1e7bd4 (8 threads) gave the lane at 09:55, its views
-  at 09:58 and the ECO'd lane's views at 11:04. The top's detailed router
-  was in its third iteration (1,724 violations after the second) at 14:30,
-  when this record was written. The closed top's route repair, the top ECO
-  and every sign-off of this build have not run.
+* The top ECO of this run was still running when this record was
+  written. Its guide and wire checks, its swaps, both top sign-offs, the
+  top's checks, flat timing, the IR checks and the hand-off of this run
+  have not run, so ``make signoff`` has not yet run through with the fix.
 * The failure itself was not rerun on the top. Its cause is inferred from
   the report lines above and the scratch reproduction.
-* The guide check, run alone on this rebuild's global-routed top
-  (``5_1_grt.odb``), passes: 91,099 nets, 0 without guides. The wire check
-  has not run on a database of this design.

@@ -85,3 +85,7 @@ repair_r21,sfp_top,route repair (corner keep-out; stopped),370.224x264.33,,,,,,,
 grt_corner,sfp_top,global route trials (lane 2 corner; scratch session; no database),370.224x264.33,,,,0 to 194,,,,,,"full global routes of repair_r19 with every wire cleared and 30 congestion iterations (77 s each without overflow): no obstruction 0; obstruction over the band between each lane's obstruction and the die edge on M2-M6 194 (167 with 100 iterations), on M2-M5 93; over the band's east 8, 4, 2 and 1.2 um on M2-M6 153, 60, 56, 45, 1.2 um on M2-M5 101; overflow on M5-M7 over lane 2's east end; with the first cells spread (1e012cc) 0 without obstruction, 34 to 178 with one"
 eco_top_10,sfp_top,ECO with the first cells spread and the held-net mend and slew stages (open on the IR tool row only),370.224x264.33,5.6,,8.0,,0,12331,73813,,,"top ECO on repair_r19 at 1e012cc against eco_11's views, 12 threads, 13:38 to 15:57: 222 of 513 first cells moved down their channels; repaired estimate +6.5 ps setup SS, +12.0 ps hold FF; router 26461, 3341, 2318, 263, 116, ... 1 from its 22nd iteration, ended on 1 short (pt_in_data[146] to pt_in_data[111], M2, 271.9-272.1 263.6 um; FLW-0963); the old mend read 273 violations by 40% of its first iteration and was stopped; held-net mend at e32d6aa 16:14 to 16:19: 2 nets routed again, 0 violations; vt_swap 6 cells (+5.6 ps SS); sign-off 16:19 to 17:14: SIGNOFF FAIL 26 passed (routing and LVS on stale pending rows only, --only routing,lvs PASS; electrical 2 slew pins 349.8 and 323.6 ps; IR tool row 3.02%/4.52%); setup +5.6 ps SS, hold +8.0 ps FF; slew stage at 6afe8f4 17:15 to 17:19: 2 nets routed again, 0 pins over (265.3, 102.3 ps); final sign-off 17:19 to 17:55 (-j 10 --record): SIGNOFF OPEN, 29 passed, open IR tool row only; setup +5.6 ps SS, hold +8.0 ps FF both modes; targets met; scan shift PASS 24 chains; SDC read back at all 1683 ports both modes; flat timing with eco_11 PASS (+4.1 ps SS, +7.3 ps FF); ir-spread 0.97% VDD 1.01% VSS PASS; hand-off 26 files"
 release_guides,sfp_top,make signoff at c1b01b5 stopped in the top ECO (FLW-0971 hold -67.2 ps),370.224x264.33,,,-67.2,,,,,,,"top ECO routed only its 1297 touched nets: the closed top's slew stage had cleared every held net's guides; fix at a1e7bd4 (guides restored; FLW-0976 guide and FLW-0977 wire checks); rebuild at a1e7bd4 reached the top's detailed route (3rd iteration) by 14:30; repair, ECO and sign-off not run"
+lane_16,sfp_lane,GDS and sign-off in make signoff at 74b6195,81.756x163.62,23.3,,5.5,,,,,,,"make signoff from an empty build/ at 74b6195, 8 threads, 16:23 to 17:05 (lane to GDS and views); lane sign-off in the release step (-j 6): SIGNOFF PASS, 29 passed (lock counted), lane_15's figures; targets met; scan shift PASS; sum-register margin 180.8 ps (listed miss)"
+eco_12,sfp_lane,ECO and sign-off in make signoff at 74b6195,81.756x163.62,30.6,,9.7,,,,,,,"saturating-sum ECO on lane_16, 8 threads, 17:05 to 17:43; release step sign-off (-j 6): SIGNOFF PASS, 30 passed, eco_11's figures; targets met; scan shift PASS; sum-register margin 30.6 ps (listed miss)"
+top_19,sfp_top,GDS in make signoff at 74b6195,370.224x264.33,-11.05,-31.0,,,0,,,,,"against lane_16's views, 8 threads, 17:05 to 19:53: placement to 17:30, clock tree to 17:44, global route to 18:27, detailed route 0 violations at its 16th iteration in 78 min (peak 23.1 GB; 25353, 3097, 2112, 132, 21, 10, ... 0); flow final estimate setup -11.05 ps, 40 slew pins, 74% utilization (top_18's figures); wire check read alone on 5_2_route.odb: 91,099 nets, 0 without wires"
+repair_r22,sfp_top,route repair in make signoff at 74b6195,370.224x264.33,9.0,,0.2,,0,,,,,"route repair on top_19 at 74b6195, 12 threads, 19:53 to 21:21: repaired estimate +15.7 ps setup SS, +12.0 ps hold FF; guide check 91,312 nets, 0 without guides; router 0 violations at its 44th iteration (26922, 3110, 2187, 245, 72, ...); wire check 0 of 91,312 without wires; final -16.9 ps SS, hold -0.2 ps FF; vt_swap 5 cells -17.6 ps SS, +2.4 ps FF; slew stage 7 pins over, 7 nets routed again with 91,305 held (0 restored without wires or guides), final +9.0 ps SS, +0.2 ps FF, 0 pins over (flow's extraction); sign-off not yet run"
