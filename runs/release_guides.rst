@@ -101,19 +101,25 @@ top ECO (``eco_top_11``)                        21:21   running
     REPAIR: final: setup at slow 9.0 ps, at fast 78.4 ps, hold at fast 0.2 ps, at slow 17.0 ps
     REPAIR: slew: 0 pins over the limit after routing
 
-=====================================  ==================  ==================
-figure (closed top, held routing)      c1b01b5             74b6195
-=====================================  ==================  ==================
-held nets restored without guides      not counted         0 of 91,305
-nets without guides before the         not checked         0 of 91,312
-route repair's router
-nets without wires after routing       not checked         0 of 91,312
-top ECO router                         91,009 nets routed  running
-                                       (1,297 on new
-                                       guides), 0
-                                       violations
-top ECO swaps                          hold -67.2 ps       running
-=====================================  ==================  ==================
+===========================================  ===================  ============
+figure                                       c1b01b5              74b6195
+===========================================  ===================  ============
+held nets restored without guides (slew)     not counted          0 of 91,305
+closed top: nets without guides at router    not checked          0 of 91,312
+closed top: nets without wires after router  not checked          0 of 91,312
+top ECO: nets without guides at router       not checked          0 of 91,406
+top ECO: router                              0 violations, 1,297  running
+                                             nets on new guides
+top ECO: swaps                               hold -67.2 ps        running
+===========================================  ===================  ============
+
+The top ECO then cleared the wires of 91,009 nets and re-estimated 1,297
+touched nets, the counts of c1b01b5, and its guide check passed before its
+router (21:38)::
+
+    REPAIR: repaired: setup at slow 5.6 ps, at fast 78.9 ps, hold at fast 12.0 ps, at slow 25.1 ps
+    REPAIR: routing: wires of 91009 nets cleared for the detailed router
+    REPAIR: routing: guides: 91406 nets, 0 without guides
 
 The wire check, read alone in scratch sessions on the flow's own routed
 databases of this run, passes too: the lane's 48,915 nets and the top's
@@ -123,7 +129,7 @@ Not checked
 -----------
 
 * The top ECO of this run was still running when this record was
-  written. Its guide and wire checks, its swaps, both top sign-offs, the
+  written. Its router, wire check, swaps, both top sign-offs, the
   top's checks, flat timing, the IR checks and the hand-off of this run
   have not run, so ``make signoff`` has not yet run through with the fix.
 * The failure itself was not rerun on the top. Its cause is inferred from
