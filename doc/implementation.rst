@@ -387,7 +387,10 @@ A router that ends with violations leaves its database, and
 that the router's report names and those of the cells within 1 um of each
 violation. Every other net is held as special wiring of its own shapes,
 which the router avoids and never changes, and gets its wires back
-afterwards. The cleared nets are routed globally while the held nets still
+afterwards. The router's count does not cover every rule against those
+shapes: on ``repair_r23`` sign-off read 6 M4 end-of-line and corner
+spacing violations between the slew stage's two rerouted nets and held
+nets, with 0 reported by the router. The cleared nets are routed globally while the held nets still
 carry their wires, and the router keeps the cells' pin access as the
 database has it. A held net gets its global-route guides back with its
 wires, because the next route repair, the top ECO's on the closed top,

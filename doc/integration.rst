@@ -550,7 +550,11 @@ or comes from the run named.
   nets unrouted. With the fix (a1e7bd4), ``make signoff`` at 74b6195
   repaired the closed top with every net guided before and routed after
   its router, and all 91,305 held nets kept their guides through the slew
-  stage; the top ECO and both top sign-offs of that run have not ended.
+  stage. A second run at c26d86a repeated it; the closed top's sign-off
+  (``repair_r23``) fails on 6 M4 spacing violations between the slew
+  stage's rerouted nets and held nets, a clock pin at 61.1 ps against
+  60 ps at TT and port skew of 47.4 ps against 47.15 ps, listed in
+  ``signoff/pending``. The top ECO and its sign-off have not ended.
 * Top IR drop: sign-off's analysis puts each lane's power on one row and
   reads 3.00% VDD and 4.49% VSS on the closed top and 3.02% and 4.52% on
   the ECO'd top, a fault of the analysis listed in ``signoff/pending``;

@@ -125,12 +125,87 @@ The wire check, read alone in scratch sessions on the flow's own routed
 databases of this run, passes too: the lane's 48,915 nets and the top's
 91,099 nets, none without wires.
 
+Second run of make signoff
+--------------------------
+
+The machine was replaced before the first run's top ECO ended, and its
+build folder was lost. We ran ``make signoff`` again from an empty
+``build/`` at c26d86a (74b6195 and two commits of records), at the same
+thread counts, from 22:01 on 2026-12-28, and signed off the closed top by
+hand beside the top ECO, since the release step waits for the ECO to end
+(``signoff run signoff/sfp_top.toml -j 3`` into a folder of its own, from
+02:10).
+
+==============================================  ======  =======  =======
+step                                            start   end      minutes
+==============================================  ======  =======  =======
+lane to GDS and its views (``lane_17``)         22:01   22:36    35
+top to GDS (``top_20``)                         22:36   00:50    134
+ECO'd lane, both lane sign-off runs and checks  22:36   about    under 50
+                                                        23:25
+top route repair to GDS (``repair_r23``)        00:50   02:09    79
+top ECO (``eco_top_12``)                        02:09   running
+closed top's sign-off by hand                   02:10   running
+==============================================  ======  =======  =======
+
+Every build step repeated the first run's figures: both lanes SIGNOFF PASS
+(29 and 30 checks passed), the top's final estimate -11.05 ps with the
+same router counts (25,353, 3,097, 2,112, 132, 21, 10, ... 0), and the
+route repair the same lines as ``repair_r22`` above, from the guide check
+to the slew stage's 0 pins over. The top ECO again passed its guide check
+(91,406 nets, 0 without guides) and was routing (172 violations at
+03:37).
+
+The closed top's sign-off (``repair_r23``; the same build as
+``repair_r22``), by check as far as it had run at 03:38:
+
+========================================  ==================  ===================
+figure                                    ``repair_r19``      ``repair_r23``
+========================================  ==================  ===================
+setup, func, SS                           +0.1 ps             +8.6 ps
+hold, func, FF                            +2.2 ps             +2.4 ps
+hold, shift, FF (``scan_en`` to           -11.5 ps            +0.3 ps
+``u_vox_load.wr_data[187]`` SE)
+data pins over the slew limit             1 (390.1 ps)        0
+port skew, SS (limit 47.15 ps)            55.1 ps, 2 regs     47.4 ps, 1 reg
+clock slew, TT (limit 60 ps)              passed              61.1 ps, 1 pin
+routing rules                             passed              6 violations
+========================================  ==================  ===================
+
+The check lines that fail::
+
+    fail rules/Corner_Spacing/M4: 2 in .../routing/violations.txt: net19102 and net19228 at 252.409 96.948 um, net19218 and net19249 at 257.491 98.004 um
+    fail rules/Lef58EolKeepOut/M4: 3 in .../routing/violations.txt: net19218 and net19257 at 274.649 205.200 um, ...
+    fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: net19218 and net19257 at 274.649 205.212 um
+    fail slew/func/TT: 61.089 ps (at most 60), g_engine[0].u_engine.p1_amp[7]$_DFF_P_/CLK; 1 of 12792 pins over
+    fail port_skew/func/SS/clk: 0.047447 ns (at most 0.04715), u_fp_gen.reciprocal.stage[18].divisor_q[16]$_DFF_P_/CLK at 0.5948, mean 0.5473; 1 of 2079 port registers over
+
+* lock, design, size, structure, equiv, crossings, grid, LVS, parasitics,
+  corners, bench, placement, coverage, power, macros, constrained,
+  exceptions, sdc and gatesim pass. The electrical and slack checks fail
+  only on the two pending rows that no longer fail (the slew pin and the
+  shift hold miss), which we removed.
+* All six routing violations lie between a net that the slew stage
+  routed again (net19218, net19228) and a held net beside it. The held
+  routing turns every other net into special wiring for its router,
+  which reported 0 violations: we take it that the router does not apply
+  these end-of-line and corner rules against special wiring (inferred
+  from the nets named, not reproduced). The top ECO clears and routes
+  every net again; whether it carries any of them over, its sign-off
+  will show.
+* The clock slew miss is on one flop of lane engine 0's ``p1`` gated
+  branch at TT only; the port skew is the register that the route
+  repair's clock plan moved to a faster leaf buffer (47.1 ps estimated
+  before routing).
+
 Not checked
 -----------
 
-* The top ECO of this run was still running when this record was
-  written. Its router, wire check, swaps, both top sign-offs, the
-  top's checks, flat timing, the IR checks and the hand-off of this run
-  have not run, so ``make signoff`` has not yet run through with the fix.
-* The failure itself was not rerun on the top. Its cause is inferred from
+* The top ECO of the second run was still routing when this record was
+  written, and the closed top's sign-off had not ended its DRC, IR, RTL
+  and mutant checks. The top ECO's wire check and swaps, its sign-off,
+  the top's checks, flat timing, the IR checks and the hand-off have not
+  run, so ``make signoff`` has not yet run through with the fix.
+* The first failure was not rerun on the top. Its cause is inferred from
   the report lines above and the scratch reproduction.
+* The held routing's spacing violations were not reproduced or mended.
