@@ -157,7 +157,7 @@ to the slew stage's 0 pins over. The top ECO again passed its guide check
 03:37).
 
 The closed top's sign-off (``repair_r23``; the same build as
-``repair_r22``), by check as far as it had run at 03:38:
+``repair_r22``), by check as far as it had run at 04:01:
 
 ========================================  ==================  ===================
 figure                                    ``repair_r19``      ``repair_r23``
@@ -182,7 +182,7 @@ The check lines that fail::
 
 * lock, design, size, structure, equiv, crossings, grid, LVS, parasitics,
   corners, bench, placement, coverage, power, macros, constrained,
-  exceptions, sdc and gatesim pass. The electrical and slack checks fail
+  exceptions, sdc, gatesim and mutants pass. The electrical and slack checks fail
   only on the two pending rows that no longer fail (the slew pin and the
   shift hold miss), which we removed.
 * All six routing violations lie between a net that the slew stage
@@ -202,8 +202,8 @@ Not checked
 -----------
 
 * The top ECO of the second run was still routing when this record was
-  written, and the closed top's sign-off had not ended its DRC, IR, RTL
-  and mutant checks. The top ECO's wire check and swaps, its sign-off,
+  written, and the closed top's sign-off had not ended its DRC, IR and RTL
+  checks. The top ECO's wire check and swaps, its sign-off,
   the top's checks, flat timing, the IR checks and the hand-off have not
   run, so ``make signoff`` has not yet run through with the fix.
 * The first failure was not rerun on the top. Its cause is inferred from

@@ -92,4 +92,4 @@ repair_r22,sfp_top,route repair in make signoff at 74b6195,370.224x264.33,9.0,,0
 lane_17,sfp_lane,GDS and sign-off in the second make signoff at c26d86a,81.756x163.62,23.3,,5.5,,,,,,,"make signoff from an empty build/ at c26d86a, 8 threads, 22:01 to 22:36 (lane to GDS and views); release step sign-off (-j 6): SIGNOFF PASS, 29 passed, lane_16's figures; sum-register margin 180.8 ps (listed miss)"
 eco_13,sfp_lane,ECO and sign-off in the second make signoff at c26d86a,81.756x163.62,30.6,,9.7,,,,,,,"saturating-sum ECO on lane_17, 8 threads, from 22:36; release step sign-off (-j 6) done by 23:25: SIGNOFF PASS, 30 passed, eco_12's figures; sum-register margin 30.6 ps (listed miss)"
 top_20,sfp_top,GDS in the second make signoff at c26d86a,370.224x264.33,-11.05,-31.0,,,0,,,,,"against lane_17's views, 8 threads, 22:36 to 00:50: clock tree to 23:00, global route to 23:28, detailed route 0 violations in 74 min (peak 23.0 GB; 25353, 3097, 2112, 132, 21, 10, ... 0); final estimate setup -11.05 ps, 73.6% utilization (top_19's figures)"
-repair_r23,sfp_top,route repair in the second make signoff at c26d86a; closed top's sign-off by hand,370.224x264.33,8.6,,2.4,,6,,,,,"route repair on top_20, 12 threads, 00:50 to 02:09, every REPAIR line as repair_r22 (guide check 91,312 nets 0 without; wire check 0 of 91,312; slew stage 7 nets routed again, 91,305 held restored; final +9.0 ps SS, +0.2 ps FF flow extraction); signoff run signoff/sfp_top.toml -j 3 by hand beside the top ECO from 02:10: setup func +8.6 ps SS, hold func +2.4 ps FF, shift hold +0.3 ps FF (scan_en to u_vox_load.wr_data[187] SE), 0 data slew pins; FAIL routing 6 M4 spacing violations between the slew stage's rerouted nets (net19218, net19228) and held nets; clocks: clock slew 61.1 ps at TT (limit 60, 1 pin), port skew 47.4 ps SS (limit 47.15, 1 register); two stale pending rows (slew pin, shift hold) removed; DRC, IR, RTL and mutants had not ended at 03:45"
+repair_r23,sfp_top,route repair in the second make signoff at c26d86a; closed top's sign-off by hand,370.224x264.33,8.6,,2.4,,6,,,,,"route repair on top_20, 12 threads, 00:50 to 02:09, every REPAIR line as repair_r22 (guide check 91,312 nets 0 without; wire check 0 of 91,312; slew stage 7 nets routed again, 91,305 held restored; final +9.0 ps SS, +0.2 ps FF flow extraction); signoff run signoff/sfp_top.toml -j 3 by hand beside the top ECO from 02:10: setup func +8.6 ps SS, hold func +2.4 ps FF, shift hold +0.3 ps FF (scan_en to u_vox_load.wr_data[187] SE), 0 data slew pins; FAIL routing 6 M4 spacing violations between the slew stage's rerouted nets (net19218, net19228) and held nets; clocks: clock slew 61.1 ps at TT (limit 60, 1 pin), port skew 47.4 ps SS (limit 47.15, 1 register); two stale pending rows (slew pin, shift hold) removed; mutants pass; DRC, IR and RTL had not ended at 04:01"
